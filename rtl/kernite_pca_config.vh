@@ -1,0 +1,24 @@
+// Sizing constants shared by kernite_pca and pca_slice.
+`ifndef KERNITE_PCA_CONFIG_VH
+`define KERNITE_PCA_CONFIG_VH
+
+// LANES
+`define PCA_LANES 4
+`define PCA_HYPS (4 * `PCA_LANES)
+
+// CELLS AND CANDIDATES
+`define PCA_CELLS 4
+`define PCA_TAPS 64
+`define PCA_CANDIDATES 64
+
+// CREDITS
+`define PCA_TAP_CREDITS 8
+`define PCA_PEAK_CREDITS 4
+
+// SCAN CHAINS
+`define PCA_SLICE_CHAINS 20
+`define PCA_TOP_CORE_CHAINS 16
+`define PCA_TOP_BUS_CHAINS 3
+`define PCA_TOP_CHAINS (`PCA_TOP_CORE_CHAINS + `PCA_TOP_BUS_CHAINS + `PCA_CELLS * `PCA_SLICE_CHAINS)
+
+`endif

@@ -1,0 +1,39 @@
+include = "signoff/kernite_pca.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/kernite_pca/synth.v"
+odb = "build/kernite_pca/final.odb"
+gds = "build/kernite_pca/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/kernite_pca/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kernite_pca/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "pca_slice"
+lef = "build/pca_slice/views/pca_slice.lef"
+gds = "build/pca_slice/final.gds"
+lib = { slow = "build/pca_slice/views/pca_slice_slow.lib", fast = "build/pca_slice/views/pca_slice_fast.lib", typical = "build/pca_slice/views/pca_slice_typical.lib" }
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_bus_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each sampled by a two-stage synchronizer of its own clock"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched by location after placement"
