@@ -136,7 +136,7 @@ Type           Beats (header included)   Payload
 1 control      2                         window length ``N`` in bits 8:0, ``K`` in bits 20:16
 2 table write  2                         frequency ``f`` in bits 23:0, rate ``r`` in bits 47:24, written to
                                          candidate (header bits 37:32) of the cell
-3 initial set  1 + ``HYPS / 8`` (3)      8 candidates a beat, slot ``8j + s`` of beat ``j`` in bits
+3 initial set  1 + ceil(HYPS/8) = 3      8 candidates a beat, slot ``8j + s`` of beat ``j`` in bits
                                          ``6s+5:6s``
 ============== ========================= =================================================================
 

@@ -1,0 +1,107 @@
+Kernite-PCA design review
+=========================
+
+Before any design work, the plan was reviewed by reviewers who had no part in it and were given only the requirements
+and the plan. They worked concrete cases through it step by step, recomputed its budgets and reported only faults that
+they could show with a failing case.
+
+Every finding below is fixed in the specification and the interface specification (Kernite-PCA interface). A run
+written as "planned" has not landed yet. Testbench runs are named by their ``+test`` value, and flow runs are recorded
+under ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 30 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix in the specification
+     - Covered by
+   * - R1
+     - ``m_axis_tready`` falls and the slice sees the ready of its peak port two edges late, through its output
+       register, the ``spine_stage`` and its input register. Two or three peaks reach the formatter while it cannot
+       take them, the result packet loses them and pruning ranks too few. A registered ``m_axis_tready`` drops beats
+       in the same way.
+     - high
+     - The peak port runs on credits, with a buffer of 4 peaks per slice in the formatter. The output stream is a
+       register slice loaded straight from ``m_axis_tready``.
+     - planned: ``backpressure`` (``m_axis_tready`` dropped in every cycle position of a peak transfer, every beat
+       checked against the model)
+   * - R2
+     - The refill for window w+2 skipped the set running in w+1 instead of S(w). With K = 1, a neighbour that sat in
+       slot 7 of S(w) and was dropped from S(w+1) is refilled into slot 3, while slot 7 keeps it, so S(w+2) holds it
+       twice.
+     - high
+     - S(w+2) is built from S(w) alone: its best K, then the neighbours of the kept members that are neither in S(w)
+       nor taken, then the unkept members in rank order.
+     - planned: ``pruning`` (K = 1 and 4 over at least 6 windows, assertion that no set holds a candidate twice)
+   * - R3
+     - To write tap 0 of symbol n+1 in cycle 256, the receiver takes its header while the filling bank still holds
+       cell 0 of symbol n. The rule "a packet for a cell that the filling bank holds is an error" then fires every
+       symbol, or the header waits and every symbol costs a cycle beyond 256.
+     - medium
+     - A bank closes when it holds all four cells, and later packets go to the other bank once it has drained. Only a
+       second packet for one cell in an open bank is an error, and the first packet is kept.
+     - planned: ``workload`` (``symbol_cycles`` at most 256, no error raised) and ``malformed`` (duplicate packet)
+   * - R4
+     - Bus stages at one and two thirds of the width, together with the rule that every port is registered at its
+       pin, give four stages, twice the owner's latency. The columns alone leave 175 um of unregistered wire at each
+       port.
+     - medium
+     - Stage 1 stands next to the ``fe_in`` pins and stage 2 next to the ``fe_out`` pins. The one segment between
+       them is about 510 um, with 806 ps of the period left for it at the slow corner.
+     - planned: the assertion in every testbench run that ``fe_out`` equals ``fe_in`` two ``clk_bus`` edges earlier,
+       and the slow-corner slack of the segment in the first routed run of ``kernite_pca``
+   * - R5
+     - With two-stage synchronizers and synchronous resets, ``fe_out`` still carries data two edges after
+       ``rst_bus_n`` falls and stays zero for three cycles after release, not two. ``s_axis_tready`` stays high until
+       the third edge, so up to three beats are accepted and then lost. A testbench written from the plan's words
+       fails its mid-traffic reset run. The bus reset lag is two or three edges, one more with a metastable first
+       stage, and ``fe_in`` words in the cycles after release are lost.
+     - medium
+     - The interface specification gives the edge at which each reset reaches the logic and the edge at which it
+       leaves, and what every port shows around them, with the one-edge spread. The bus clear comes from a local copy
+       of the synchronized reset at each column.
+     - planned: ``reset_core``, ``reset_bus``, ``reset_min``
+   * - R6
+     - The banks need 50 ps of hold on 74 inputs. About five hold buffers on each input of 8 banks are some 3,000
+       cells in the bank channels, which are already the congestion risk of the slice.
+     - medium
+     - Each bank is clocked about 60 ps ahead of the lane registers, which meets the hold and gives the read path the
+       same time back. Hold repair covers what remains.
+     - planned: the first clock tree run of ``pca_slice`` (bank clock arrival against the lane registers, hold buffer
+       count)
+   * - R7
+     - ``rst_core_n`` falls after beat 10 of a 33-beat data packet while the estimator holds beat 11 valid. After
+       reset the receiver decodes two taps as a header. If they read as a configuration type, the rest of the packet
+       is written to the window length, K, an initial set or the hypothesis table, and the table keeps the damage
+       across later resets.
+     - high
+     - Bit 63 marks a header beat and is 0 in every other beat. After a reset or a protocol error the receiver drops
+       beats until a marked header, and it drops a packet whose ``tlast`` comes at the wrong count.
+     - planned: ``reset_beats`` (the reset at every beat position of a data and of a configuration packet, then the
+       results and the table contents)
+   * - R8
+     - The synchronous reset cannot reach registers behind a closed clock gate. The peak register gate opens only on
+       the last symbol of a window, so it stays shut during reset and the peak state keeps its power-up value. From an
+       all-ones start the slice offers 16 invalid peaks and a result packet goes out before any data, and in a
+       four-state simulation ``m_axis_tvalid`` is unknown after reset.
+     - high
+     - ``clock_gate`` passes the clock while the reset of its domain is asserted.
+     - planned: the gate-level runs from all ones and random starts, and the four-state (Icarus) simulation with no
+       control output unknown after reset
+   * - R9
+     - With ``scan_en`` held at 1 in the flow SDC, OpenSTA passes no clock edge through an ASAP7 ICG whose SE is 1.
+       The flow leaves most flops untimed in ``shift`` and repairs no hold on their scan links, while sign-off times
+       them, so shift hold fails at the fast corner.
+     - medium
+     - The flow SDC leaves ``scan_en`` and ``test_mode`` free. Only the sign-off SDCs set them, by mode.
+     - planned: the first full sign-off run (``shift`` hold at the fast corner)
+   * - R10
+     - ``LANES`` was a local parameter of ``pca_slice`` that the top may not override, while the pruning unit,
+       formatter and set loader size from it. At 5 the top takes 16 of 20 peaks, four stay in the slice and it never
+       starts its next last symbol, so the block hangs. At 3 the results go to the wrong hypotheses.
+     - medium
+     - ``LANES`` is defined once in ``rtl/kernite_pca_config.vh``, which both levels read.
+     - planned: a testbench pass at each ``LANES`` value tried during sizing, recorded in ``runs/``

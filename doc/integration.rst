@@ -1,0 +1,163 @@
+Kernite-PCA integration notes
+=============================
+
+``kernite_pca`` is delivered to chip integration as one hard block, the PRS Doppler-search coherent accumulator of
+the modem. It contains four instances of the hardened slice ``pca_slice`` and the spine of the top, and it carries the
+288-bit front-end sample bus from its west edge to its east edge in exactly two ``clk_bus`` stages. The modem has one
+instance.
+
+Two outlines are delivered. The base outline is the one signed off first. The reduced outline gives a strip at the
+north edge to the RF front-end block, which grows when it adds a carrier. The figures below are the first estimates
+and are set at RTL freeze. The LEF of each outline gives the final ones.
+
+=========== ===================== ==============================================================
+Outline     Size (um)             Use
+=========== ===================== ==============================================================
+base        528 x 220.14          until the RF front-end block grows
+reduced     528 x 215.55          after it grows, with the northern 4.59 um given up
+=========== ===================== ==============================================================
+
+Each outline is handed off once it passes sign-off at every level and a comparison of the two LEFs shows no moved pin.
+The status of both stands in ``runs/``.
+
+Pins
+----
+
+========================== ===== ====== ========== =================================================================
+Port                       Dir   Side   Clock      Outside budget (max, the min is 0) or use
+========================== ===== ====== ========== =================================================================
+``s_axis_tdata[63:0]``     in    west   clk_core   380 ps
+``s_axis_tvalid``          in    west   clk_core   380 ps
+``s_axis_tlast``           in    west   clk_core   380 ps
+``s_axis_tready``          out   west   clk_core   380 ps
+``m_axis_tdata[63:0]``     out   west   clk_core   470 ps
+``m_axis_tvalid``          out   west   clk_core   470 ps
+``m_axis_tlast``           out   west   clk_core   470 ps
+``m_axis_tready``          in    west   clk_core   470 ps
+``fe_in[287:0]``           in    west   clk_bus    450 ps
+``fe_out[287:0]``          out   east   clk_bus    450 ps
+``clk_core``               in    west
+``clk_bus``                in    west
+``rst_core_n``             in    west   async      active low
+``rst_bus_n``              in    west   async      active low
+``scan_en``                in    west              0 in functional mode
+``test_mode``              in    west              0 in functional mode
+``scan_in[N-1:0]``         in    west   both       shift mode only
+``scan_out[N-1:0]``        out   west   both       shift mode only
+========================== ===== ====== ========== =================================================================
+
+The delays are budgets for the chip outside our pins. They count from the mean clock arrival at our port registers,
+and the Liberty views carry our clock insertion delay. Every port is registered next to its pin, so the Liberty arcs
+are setup and hold checks and clock-to-output arcs on the two clocks. Our timing assumes a ``BUFx2_ASAP7_75t_L``
+driving each input and 4 fF on each output.
+
+* No pin lies on the north edge.
+* The streams and the bus use the west edge below the slices' lower edge (63 um in the base outline). That is 422 pins
+  in 63 um, about one pin in every 0.15 um, on the horizontal layers M4 and M6.
+* ``fe_in`` and ``fe_out`` are spread over the spine height (the southern 55 um) with bit i at the same y on both
+  edges, so the chip's bus can run straight through.
+* Clocks, resets and scan use the rest of the west edge below the northern keep-out. ``clk_core`` enters next to the
+  spine, where its trunk starts.
+* No pin and no macro lies in the northern 6.59 um of the base outline. Pins keep their order and their coordinates
+  from the south-west origin in both outlines.
+
+Northern strip
+--------------
+
+The RF front-end block north of us takes a strip across our full width, 2% of our height (4.40 um, given up as
+4.59 um to keep whole placement rows). The slices stand at our north edge and lose the same strip. The base outline
+keeps its pins and macros out of the strip and 2 um beyond it, so the reduced outline keeps every pin and macro where
+it was. Cells, wires and the power grid of the base outline do use the strip, so the neighbour can take it only with
+the reduced outline.
+
+The reduced outline is built from the frozen, signed-off netlist of the base outline, proved equivalent to it and held
+to the same limits. Its slice utilization rises from 51% to about 52.5% (estimate), within the limit of 56%.
+
+Clocks
+------
+
+================ ================================ =============================================================
+Clock            Period                           Registers
+================ ================================ =============================================================
+``clk_core``     943 ps (1.06 GHz)                all of the block except the bus stages
+``clk_bus``      1017.25 ps (983.04 MHz)          the two bus stages and their reset synchronizer
+================ ================================ =============================================================
+
+The two clocks are asynchronous, and no signal crosses between them. The reset pins are the only asynchronous inputs.
+Our timing uses 30 ps of setup and 8 ps of hold uncertainty on both clocks. In shift mode both clocks run at 100 MHz.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_bus_n`` are asynchronous, active-low pins. Each one passes a two-stage synchronizer of its own
+clock and then acts as a synchronous reset of its own domain alone. They may be asserted in any order and may overlap.
+
+======================== =================================================
+Reset                    Minimum length
+======================== =================================================
+``rst_core_n``           16 ``clk_core`` cycles
+``rst_bus_n``            4 ``clk_bus`` cycles
+======================== =================================================
+
+* The clock of a domain must run while its reset is asserted, because the pin is sampled on clock edges. A shorter
+  pulse, or one with the clock stopped, may not be seen.
+* The edges at which each reset takes effect and ends, and what every port shows around them, are given in the
+  interface specification (Kernite-PCA interface, section Resets).
+* ``fe_out`` is zero while the bus stages are in reset, and ``fe_in`` words in the cycles just after release are
+  lost, because the bus has no handshake.
+* A core reset keeps the hypothesis table, whose contents are unknown at power-up. Software must write the table
+  before the first data packet that uses it.
+
+Power
+-----
+
+The top is fed at bump sites on its M9 straps. The sites form a 50 um array starting 25 um from the south-west origin
+in both directions, at x = 25 + 50i and y = 25 + 50j um. VDD and VSS alternate in both directions (VDD where i + j is
+even), and the M9 mesh has a strap of each net under every column of sites, so each site lands on a strap of its own
+net. In the base outline that is 11 x 4 sites, 22 for each net, and none lies in the northern strip. The LEF shows
+VDD and VSS as M9 straps.
+
+The static IR drop limit is 3% per rail, counted from the bump sites at the typical corner (0.7 V). It is shared
+between the levels because their drops add:
+
+============ ========= ========== ============================================================
+Level        Share     At 0.7 V   From and to
+============ ========= ========== ============================================================
+top          1.8%      12.6 mV    the bump sites to the slices' M6 pins and the spine cells
+slice        1.2%      8.4 mV     the M6 pins of the slice to its cells and banks
+============ ========= ========== ============================================================
+
+The drop in the package and the bumps is outside this budget. The block draws about 200 mW at the typical corner
+(about 286 mA a rail), an estimate that counts 2.5 mW for each 256x64 SRAM and 1.2 mW for each 256x32 SRAM on top of
+their Liberty figures.
+
+Scan
+----
+
+* ``scan_en`` and ``test_mode`` are 1 in shift mode and must be tied to 0 in functional mode.
+* There are ``N`` chains, each from ``scan_in[k]`` to ``scan_out[k]``, of at most 280 flops of one clock. In index
+  order they are the ``clk_core`` chains of the top, the ``clk_bus`` chains of the bus, then the chains of slices 0 to
+  3.
+* ``N`` is ``PCA_TOP_CHAINS`` in ``rtl/kernite_pca_config.vh``, and the counts per level are set from the first
+  synthesis (see ``runs/``).
+* A chain may invert, because the ASAP7 scan flop has only an inverted output.
+
+Hand-off views
+--------------
+
+The Makefile builds every view for both outlines. None is committed to the repository.
+
+============= ===========================================================================================
+View          Content
+============= ===========================================================================================
+GDS           full layout of the top, with the four slices and all SRAMs
+LEF           outline, pins, routing obstructions on M1 to M7, VDD and VSS on M9
+Liberty       timing model at slow (SS, 0.63 V, 100 C), fast (FF, 0.77 V, 0 C) and typical (TT, 0.7 V,
+              25 C)
+netlist       final Verilog netlist of ``kernite_pca`` and ``pca_slice``
+SPEF          extracted parasitics of both levels (ASAP7 has one set of extraction rules)
+SDC           ``func`` and ``shift`` modes
+============= ===========================================================================================
+
+The SRAM views of the kit are typical only, and our timing derates them by 10%. Timing inside the block that rests on
+them is therefore an estimate, but every port arc runs to or from a standard-cell register.

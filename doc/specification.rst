@@ -1,0 +1,495 @@
+Kernite-PCA specification
+=========================
+
+Kernite-PCA is the PRS Doppler-search coherent accumulator of the modem. At train speeds, Doppler and its drift smear
+the PRS channel estimates across a long coherent window. For every symbol, the block rotates the 64 delay-domain taps
+of each cell by the phase of every Doppler and Doppler-rate hypothesis and adds the result to the sums of that
+hypothesis. At the end of a window it reports the best tap of every hypothesis, keeps the best hypotheses and refills
+the rest from a candidate table.
+
+The block is built in ASAP7 as one hardened partition, ``pca_slice``, placed four times under the top ``kernite_pca``.
+Each slice serves one cell. The top receives the taps, stages them, distributes them to the slices, prunes the
+hypothesis sets and formats the results. It also carries the 288-bit front-end sample bus from west to east in exactly
+two register stages.
+
+What is seen at the ports and registers is stated in the interface specification (Kernite-PCA interface), which is the
+contract for verification. This document gives the structure, the schedule, the floorplan and the budgets behind it.
+Figures marked as estimates rest on the first area estimates, the library tables of the kit and the typical-only SRAM
+views. Measured figures are recorded in ``runs/`` and replace them as runs land.
+
+Levels, clocks and modes
+------------------------
+
+The names below are used by the sign-off limits and do not change.
+
+============================ ======================================================================================
+Item                         Names
+============================ ======================================================================================
+levels                       ``pca_slice`` (hardened, four instances), ``kernite_pca`` (top)
+clocks                       ``clk_core`` 943 ps (1.06 GHz), ``clk_bus`` 1017.25 ps (983.04 MHz)
+modes                        ``func``, ``shift`` (both clocks at 10 ns)
+top resets                   ``rst_core_n``, ``rst_bus_n`` (active low, asynchronous pins)
+slice reset                  ``rst_n`` (synchronous to ``clk_core``, driven by the top)
+scan                         ``scan_en``, ``test_mode``, ``scan_in[]``, ``scan_out[]`` at both levels
+============================ ======================================================================================
+
+The two clocks are asynchronous and no signal crosses between them. The core domain holds everything except the
+front-end bus pipeline, which is the only logic on ``clk_bus``. The SDC therefore needs no clock groups and no
+exceptions between the clocks, and the crossing check must find only the two reset pins.
+
+========= ============= ============= ================================================================================
+Mode      ``scan_en``   ``test_mode`` Clocks
+========= ============= ============= ================================================================================
+``func``  0             0             ``clk_core`` 943 ps, ``clk_bus`` 1017.25 ps
+``shift`` 1             1             both at 100 MHz. Every clock gate is open and the internal resets are inactive.
+========= ============= ============= ================================================================================
+
+Both modes are signed off at the slow corner (SS, 0.63 V, 100 C) and the fast corner (FF, 0.77 V, 0 C), with 30 ps
+setup and 8 ps hold uncertainty on both clocks, 5% on-chip variation and a 10% derate on the typical-only SRAM views.
+
+Data flow and units
+-------------------
+
+Taps enter on the 64-bit input stream, two to a beat, and are written into the filling staging bank. The other bank is
+drained to the slices through one ``spine_stage`` per slice. Each slice rotates and accumulates the taps of its cell,
+and after the last symbol of a window it returns one peak per hypothesis slot. The formatter sends the peaks out, and
+the pruning unit builds the set of a later window from them and loads it into the slice.
+
+There is one module per file, and the unit names are the module names.
+
+===== ===================================== ============================================================================
+Level Unit                                  Job
+===== ===================================== ============================================================================
+top   ``stream_receiver``                   input stream, skid buffer, header decode, tap writes to the filling bank
+top   ``config_parser``                     control registers, hypothesis table writes, initial sets
+top   ``staging_buffer``                    two ``sram_256x32`` banks, one filling and one draining
+top   ``tap_distributor``                   reads the draining bank one word a cycle (address = tap x 4 + cell)
+top   ``hypothesis_table``                  one ``sram_256x64`` (address = cell x 64 + candidate)
+top   ``pruning_unit``                      keeps the best K hypotheses of a cell and refills the rest from the table
+top   ``result_formatter``                  peak buffers and result packets on the output stream
+top   ``bus_pipeline``                      the 288-bit front-end bus, two stages on ``clk_bus``
+top   ``spine_stage``                       one register stage on every path between the spine and a slice
+slice ``tap_fifo``, ``slice_sequencer``     tap buffer with credit return, and the schedule of a symbol
+slice ``phase_generator``, ``sine_table``   phase, frequency and rate per slot, 10-bit sine and cosine
+slice ``rotate_lane`` (x ``LANES``)         12x10 complex multiply, 32-bit I and Q accumulate, a ping-pong bank pair
+slice ``peak_unit``                         metric and best tap per slot on the last symbol of a window
+both  ``sram_256x64``, ``sram_256x32``      wrappers around ``fakeram_256x64`` and ``fakeram7_256x32``
+both  ``clock_gate``, ``reset_sync``        wrappers around the ASAP7 ICG and the two-stage reset synchronizer
+===== ===================================== ============================================================================
+
+Rates and sizes
+~~~~~~~~~~~~~~~
+
+* One symbol of one cell takes 256 cycles, because a slice has 64 taps x 16 slots to update and each of its 4 lanes
+  makes one update a cycle. The four slices run in parallel, so the block takes one symbol of all four cells every 256
+  cycles (241.5 ns at 1.06 GHz) and makes 16 updates a cycle (17.0 x 10^9 a second).
+* A symbol of four cells is 132 input beats (4 packets of 33). The staging bank takes one tap a cycle, so the receiver
+  takes a payload beat at most every second cycle and takes headers in the free cycles. The 128 payload beats then
+  fill a bank in exactly 256 cycles, with no spare cycle, so the receiver must never lose one.
+* The distributor reads one word a cycle and each slice uses one tap in 4 cycles, so the staging banks, the spine and
+  the slices run at the same rate and nothing waits in steady state.
+* The tap port has 8 credits (the depth of the tap FIFO). They cover 32 cycles of consumption, against a credit round
+  trip of about 6 cycles through the port registers and the ``spine_stage`` (estimate), so a slice is never starved by
+  its credits. The peak port has 4 credits (the depth of the peak buffer for each slice in the formatter).
+* A window produces 4 x (1 + 16) = 68 output beats, against at least 512 cycles for the shortest window (2 symbols).
+
+Word sizes:
+
+============================= =============== ===================================================================
+Store                         Word            Contents
+============================= =============== ===================================================================
+staging bank (256 x 32)       one tap         64 taps x 4 cells of one symbol, 12-bit I and Q (24 of 32 bits)
+hypothesis table (256 x 64)   one candidate   64 candidates x 4 cells, 24-bit frequency and rate (48 of 64 bits)
+accumulation bank (256 x 64)  one sum         64 taps x 4 slots of one lane, 32-bit I and Q
+============================= =============== ===================================================================
+
+Accumulator width. The table gives at most 511 in magnitude, so one rotated tap is at most 2 x 2048 x 511 = 2,093,056
+(22 bits with sign). We count it as a 23-bit value to keep one bit of margin. Then 256 symbols need 31 bits and 32-bit
+accumulators could take 512, so no sum can overflow in the longest window (256 symbols). The exact bound over 256
+symbols is 535,822,336, below 2^29. The metric ``max + min/2`` of such a sum stays below 2^30 and fits its 32 bits.
+
+Schedule of a symbol
+--------------------
+
+* The input stream carries, for each symbol, one data packet per cell in any cell order. Bit 63 marks a header beat.
+  After a reset or a protocol error the receiver drops beats until a marked header, and it drops a packet whose
+  ``tlast`` comes at the wrong beat, so a packet cut by a reset is never taken as configuration.
+* A staging bank closes as soon as it holds all four cells, and the next packets go to the other bank once it has
+  drained. Only a second packet for a cell that the open bank already holds is a protocol error.
+* The distributor sends tap t of cell c to slice c, one tap every 4 cycles.
+* In cycle k of a symbol every lane uses tap k / 4, and lane l works on slot 4l + (k mod 4). The sine and cosine of the
+  16 slots for the next symbol are computed during the current one and swapped in at the symbol boundary.
+* Each lane reads the old sum from one bank of its pair and writes the new sum to the other, and the banks swap roles
+  every symbol. The first symbol of a window reads nothing and adds to zero.
+* With a read-to-write latency of L cycles, the last L writes of symbol n and the first L reads of symbol n+1 fall on
+  the same bank. Each lane keeps the first L sums that it writes in a turnaround register set and serves the first L
+  reads of the next symbol from it, so no gap is inserted between symbols.
+* On the last symbol of a window the peak unit computes the metric of every new sum and keeps the best tap per slot,
+  the lower tap winning a tie.
+
+Windows and pruning
+-------------------
+
+The window length N (2 to 256 symbols) and the number of kept hypotheses K are configuration registers, and a change
+takes effect at the next window start. After window w each slice sends its 16 peaks to the top. The formatter sends
+them out, and the pruning unit builds the set for window w + 2 from the set and peaks of window w alone. The set is
+loaded into the shadow registers of the slice during window w + 1 and takes over at the start of window w + 2, so no
+window waits for the pruning. The first two windows after a reset or a new initial set run the configured initial set.
+
+The exact rules (ranking, the 8 x 8 candidate grid, the neighbour order and the refill) are in the interface
+specification, sections Hypothesis sets and pruning and Windows in stream order. Every place where two requests meet
+on one resource, with its outcome, is listed there under Where two requests meet.
+
+Result packets are never dropped. The peak port uses credits because a ready signal cannot cross the port registers of
+the slice and the ``spine_stage`` in time. When the output stalls, the formatter stops returning credits, a slice does
+not start the last symbol of its next window until its peaks are out, and the stall reaches ``s_axis_tready`` through
+the staging banks.
+
+Memories
+--------
+
+=================== ===================== ============ ========= ===============================================
+Instance            Macro                 Size (um)    Count     Access
+=================== ===================== ============ ========= ===============================================
+accumulation banks  ``fakeram_256x64``    16.72 x 42   8/slice   one read or one write a cycle
+staging banks       ``fakeram7_256x32``   8.36 x 42    2         one write or one read a cycle
+hypothesis table    ``fakeram_256x64``    16.72 x 42   1         parser writes and pruning reads
+=================== ===================== ============ ========= ===============================================
+
+There are 35 macros in all. Their pins are on one edge (the left one in R0), in M4. Read data is registered before any
+arithmetic. The kit model gives X on the read data in every cycle after one without ``ce_in``, so nothing reads it then.
+
+The SRAM views are typical only, so every figure in this section is an estimate. Their timing carries a 10% derate.
+
+================================================= =============================================================
+Item                                              Figure
+================================================= =============================================================
+clock to output, typical view                     218 ps
+clock to output with the 10% derate               240 ps
+setup and hold on every input                     50 ps each, 55 ps with the derate
+bank clock ahead of the lane registers            about 60 ps
+================================================= =============================================================
+
+We clock each bank about 60 ps ahead of the lane registers. Covering the 50 ps hold with buffers instead would take
+about five buffers on each of the 74 inputs of 8 banks, some 3,000 cells in the bank channels, which are already the
+congestion risk of the slice. The offset moves time from the write paths to the read paths:
+
+=========================================== =========================================================== ===========
+Path (clk_core, 943 ps)                     Budget                                                      Left
+=========================================== =========================================================== ===========
+bank to read register (setup, SS)           943 - 30 uncertainty - 25 setup + 60 offset - 240 output    708 ps
+lane register to bank input (setup, SS)     943 - 30 uncertainty - 60 offset - 55 setup - 70 output     728 ps
+lane register to bank input (hold, FF)      30 output + 60 offset - 55 hold - 8 uncertainty             +27 ps
+the same without the offset                 30 output - 55 hold - 8 uncertainty                         -33 ps
+=========================================== =========================================================== ===========
+
+Register clock-to-output and setup figures are read from the ASAP7 LVT scan flop tables (about 70 ps and 25 ps at SS,
+30 ps at FF). Hold repair covers what the offset leaves.
+
+Interfaces
+----------
+
+Top ports (the interface specification gives the protocols and the packet formats):
+
+================ ==================================================================== =========== ========= ========
+Group            Ports                                                                Clock       Side      Budget
+================ ==================================================================== =========== ========= ========
+stream in        ``s_axis_tdata[63:0]``, ``s_axis_tvalid``, ``s_axis_tlast``,         clk_core    west      380 ps
+                 ``s_axis_tready``
+results out      ``m_axis_tdata[63:0]``, ``m_axis_tvalid``, ``m_axis_tlast``,         clk_core    west      470 ps
+                 ``m_axis_tready``
+bus in           ``fe_in[287:0]``                                                     clk_bus     west      450 ps
+bus out          ``fe_out[287:0]``                                                    clk_bus     east      450 ps
+clocks, resets   ``clk_core``, ``clk_bus``, ``rst_core_n``, ``rst_bus_n``                         west
+scan             ``scan_en``, ``test_mode``, ``scan_in[N-1:0]``, ``scan_out[N-1:0]``  both        west
+================ ==================================================================== =========== ========= ========
+
+Every top input and output is registered next to its pin. The two bus stages are its pin registers. The output
+stream is a register slice whose load enable comes straight from ``m_axis_tready``, because a registered ready would
+drop or repeat a beat. Ports are driven by ``BUFx2_ASAP7_75t_L`` and loaded with 4 fF.
+
+Port budgets count from the mean clock arrival at the port registers. The outside takes the budget and the
+uncertainty, and the rest is ours:
+
+================================= =========== ========== ============ ===========================================
+Ports                             Period      Outside    Uncertainty  Left inside
+================================= =========== ========== ============ ===========================================
+``s_axis`` inputs and ready       943         380        30           533 ps
+``m_axis`` outputs and ready      943         470        30           443 ps
+``fe_in``, ``fe_out``             1017.25     450        30           537 ps
+================================= =========== ========== ============ ===========================================
+
+The share of an input covers the pin buffer, the wire to its register and the setup (about 25 ps). The share of an
+output covers the clock to output of the register (about 70 ps), the wire and the pin buffer. ``m_axis_tready`` is the
+one input that drives logic before a register, since it is the load enable of 66 output registers and advances the
+formatter, so its 443 ps must also cover that fanout.
+
+Slice ports are all on the south edge (91 pins at ``LANES`` = 4, plus two for each scan chain). Every slice port is
+registered inside the slice and the top has one ``spine_stage`` on each path, so every path across the slice edge runs
+from a register to a register.
+
+Resets
+------
+
+* ``rst_core_n`` resets every core register of the top and, through ``rst_n``, the slices. ``rst_bus_n`` clears both
+  bus stages. Neither reset affects the other domain, and the two may come in any order.
+* Each pin passes a two-stage ``reset_sync`` and then acts as a synchronous reset. The core reset is pipelined to the
+  four slices with the same delay, and each bus column clears from its own copy of the synchronized reset, so no reset
+  net has to cross the die in one period.
+* ASAP7 scan flops have no asynchronous reset, so no register uses one. Every ``clock_gate`` passes the clock while
+  the reset of its domain is asserted, so the synchronous reset reaches the registers behind it.
+* In shift mode ``test_mode`` holds the internal resets inactive.
+* No port accepts a transfer while the logic behind it is in reset. ``s_axis_tready`` and ``m_axis_tvalid`` are low
+  and ``fe_out`` is zero for as long as their logic is held.
+* Minimum lengths are 16 ``clk_core`` cycles for ``rst_core_n`` and 4 ``clk_bus`` cycles for ``rst_bus_n``. They cover
+  the synchronizer, a metastable first stage and the reset pipeline to the slices or the bus columns.
+
+The edges at which each reset takes effect and ends, and what every port shows around them, are in the interface
+specification, section Resets.
+
+Floorplan
+---------
+
+The die is a rectangle of about 2.4:1, long axis east-west. The four slices stand in a row along the north edge, and
+the spine of the top runs along the south edge. The outline below is the first estimate. It is set again at RTL freeze
+from the synthesized area, for 51% partition utilization, with the same rules.
+
+Slice outline
+~~~~~~~~~~~~~
+
+The eight banks stand in four columns of two, north of a band of shared logic. Columns 1 and 3 are mirrored (MY, pins
+east) and columns 2 and 4 are R0 (pins west). Columns 2 and 3 therefore stand back to back and abut, and each of the
+two channels lies between two columns whose pins face it. Each channel holds two lanes next to their own banks. The
+outer columns are flush with the west and east core edges, because rows narrower than 14 um beside a macro get no
+taps.
+
+Width, from the banks and channels:
+
+=================================== =============
+Item                                um
+=================================== =============
+4 columns x 16.72                   66.88
+2 channels x 26.56                  53.12
+slice width                         120.00
+=================================== =============
+
+Height, for 51% utilization of the core by cells, taps and macros (estimate):
+
+=============================================== ================
+Item                                            um2
+=============================================== ================
+standard cells, 26,000 after scan and repair    3,900
+taps, about 3,500 (about 6 a row)               100
+banks, 8 x 702.24                               5,618
+total                                           9,618
+=============================================== ================
+
+The height is 9,618 / (0.51 x 120) = 157.2 um, which is 582 rows of 0.27 um, or 157.14 um (51.0%). From north to
+south it holds the northern keep-out (6.59 um, below), the two bank rows (84 um) and the south band (66.55 um). The tap
+FIFO, sequencer, phase generator and peak unit fill the south band next to the slice pins.
+
+Top outline
+~~~~~~~~~~~
+
+================================================= ==============
+Item                                              um
+================================================= ==============
+4 slices x 120, 3 channels x 8                    504
+12 um beside the slice row at each end            24
+top width                                         528
+slice height                                      157.14
+channel between slices and spine                  8
+spine                                             55
+top height                                        220.14
+================================================= ==============
+
+The aspect ratio is 528 / 220.14 = 2.40. Both channels are 8 um, within the 12 um limit. From west to east the spine
+holds the receiver, the parser, the staging banks and the formatter, then the hypothesis table and the pruning unit,
+then one ``spine_stage`` group under the middle of each slice. The 42 um tall banks fit the 55 um spine with rows above
+them.
+
+The front-end bus runs along the whole spine on M4 and M6 (144 bits each). At one track in two it takes 13.8 um of M4
+(48 nm pitch) and 18.4 um of M6 (64 nm pitch) of the spine height. Stage 1 stands as a column next to the ``fe_in``
+pins at the west edge and stage 2 next to the ``fe_out`` pins at the east edge, so the owner's latency stays exactly two
+and the one long segment between them, about 510 um, has a whole period:
+
+=================================================== ==============
+Segment stage 1 to stage 2 (clk_bus, SS)             ps
+=================================================== ==============
+period                                              1017.25
+setup uncertainty                                   -30
+stage 1 clock to output                             -70
+stage 2 setup                                       -25
+clock skew and variation between the columns        -60
+5% variation on the segment                         -26
+left for the segment                                806
+segment, 510 um with repeaters (estimate)           510
+margin                                              296
+=================================================== ==============
+
+The skew allowance is an estimate for two columns 510 um apart on their own trunk. The first routed run of
+``kernite_pca`` measures the segment.
+
+Northern strip and reduced outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After base sign-off, the RF front-end block north of us takes a strip across our full width, 2% of the top height.
+The slices stand at the north edge, so each slice loses the same strip. Both outlines are delivered.
+
+================================================= ==================================
+Item                                              Figure
+================================================= ==================================
+strip, 2% of 220.14 um                            4.40 um, cut as 17 rows (4.59 um)
+keep-out at both levels (cut + 2 um)              6.59 um from the north edge
+reduced slice outline                             120 x 152.55 um (565 rows)
+reduced top outline                               528 x 215.55 um (2.45:1)
+slice utilization, base                           51.0%
+slice utilization, reduced                        52.5% (estimate)
+limit in the reduced outline                      56%, room for about 630 um2 of repair
+================================================= ==================================
+
+No pin and no macro lies in the keep-out at either level, in the base outline too, so the reduced outline keeps every
+pin and macro in place. West, south and east pins keep their order and coordinates from the south-west origin. The
+reduced outline is reimplemented from the frozen signed-off netlist, proved equivalent and held to the same limits.
+
+Pins and layers
+~~~~~~~~~~~~~~~
+
+* West: streams, results, bus in, clocks, resets and scan. East: bus out. North: none.
+* The streams and the bus use the west edge below the slices' lower edge (63 um). ``fe_in`` and ``fe_out`` spread over
+  the spine height at equal y on the two edges. Scan, clocks and resets use the rest of the west edge below the
+  keep-out.
+* Slices route on M1 to M6 and have their power pins on M6. The top routes signals on M1 to M7, with M7 only above the
+  slices, and uses M8 and M9 for power alone.
+
+Clocking
+--------
+
+* ``clk_core`` enters on the west edge next to the spine and is built as a trunk along the spine with a branch to the
+  clock pin of each slice. The top tree is balanced against the insertion delay of the slices from their timing views,
+  and flat timing across the hierarchy checks the result.
+* ``clk_bus`` has its own trunk along the bus and feeds only the two stage columns and the bus reset synchronizer.
+* Inside a slice, the banks are clocked about 60 ps ahead of the lane registers (see Memories).
+* Clock gates are ``clock_gate`` instances in the RTL on the lane pipelines, the phase generator registers, the peak
+  registers and the idle units of the spine. Their test enable is ``scan_en``, and each gate also opens while the
+  reset of its domain is asserted.
+
+Power grid and IR drop
+----------------------
+
+The static drop limit is 3% per rail at the typical corner (0.7 V), shared between the levels because their drops add:
+
+=========== ======== ========= ==================================================================
+Level       Share    At 0.7 V  From and to
+=========== ======== ========= ==================================================================
+slice       1.2%     8.4 mV    the M6 pins of the slice to every cell and bank pin in it
+top         1.8%     12.6 mV   the M9 feed sites to the slice pins and the spine cells
+total       3.0%     21.0 mV
+=========== ======== ========= ==================================================================
+
+* Slice grid: M1 and M2 rails, M5 and M6 straps, and M5 straps over each bank onto its M4 supply pins.
+* Top grid: an M8 and M9 mesh over the whole die, via stacks through M7 onto the slices' M6 straps, and M5 and M6
+  straps in the spine. The top is fed at bump sites on its M9 straps (a 50 um array, VDD and VSS alternating), as the
+  integration notes give it.
+
+Power for the IR check adds 2.5 mW for each 256x64 bank and 1.2 mW for each 256x32 bank to what their Liberty gives,
+so the estimate errs high.
+
+=============================================== ==============
+Power at the typical corner (estimate)          mW
+=============================================== ==============
+8 accumulation banks x 2.5                      20
+slice logic                                     25
+slice                                           45 (2.4 W/mm2, 64 mA a rail)
+top banks, 2.5 + 2 x 1.2                        4.9
+top logic                                       15
+block                                           200 (286 mA a rail)
+=============================================== ==============
+
+Scan and threshold voltage
+--------------------------
+
+* Full scan. A chain holds at most 280 flops of one clock, which leaves room under the limit of 300, and no chain
+  crosses a slice edge. The bus stages form their own ``clk_bus`` chains.
+* The number of chains of a level and clock is the flop count divided by 280, rounded up. The counts are fixed in
+  ``rtl/kernite_pca_config.vh`` and so in the port lists. The scan ports of the top carry its own chains and those of
+  the four slices (``PCA_TOP_CHAINS``).
+* The scan ports stand in the RTL with ``scan_out`` at 0. Scan flops are swapped in and the chains stitched by
+  location after placement. ASAP7's scan flop has only an inverted output, so a chain may invert.
+* The SDC of the flow leaves ``scan_en`` and ``test_mode`` free, so that registers behind the gates are timed and the
+  shift paths get hold repair. Only the sign-off SDCs of ``func`` and ``shift`` set them by case analysis.
+* LVT is used for flops, clock buffers and most logic. SLVT is used only where timing repair needs it, within 25% of
+  the cells at each level.
+
+=============== ========== ============================================ ============================================
+Level           Clock      Flops                                        Chains
+=============== ========== ============================================ ============================================
+``pca_slice``   clk_core   set from the first synthesis, see ``runs/``  set from the first synthesis, see ``runs/``
+``kernite_pca`` clk_core   set from the first synthesis, see ``runs/``  set from the first synthesis, see ``runs/``
+``kernite_pca`` clk_bus    576 expected (2 x 288), see ``runs/``        3 expected, see ``runs/``
+=============== ========== ============================================ ============================================
+
+Sizing parameter
+----------------
+
+``LANES`` sets the size of a slice. It is defined once in ``rtl/kernite_pca_config.vh``, which both levels read,
+because the pruning unit, the formatter and the set loader at the top size from it too. The top never overrides it.
+We plan 4 and accept 3 to 5 after trial synthesis. A symbol of one cell takes 256 cycles at every value.
+
+======== ================ ==================== ================ ============== ===================================
+LANES    Slots a slice    Updates a cycle      Banks a slice    Macros         Bank area a slice (um2)
+======== ================ ==================== ================ ============== ===================================
+3        12               3                    6                27             4,213
+4        16               4                    8                35             5,618
+5        20               5                    10               43             7,022
+======== ================ ==================== ================ ============== ===================================
+
+The slice floorplan above is for 4. Another value is laid out and its outline derived with the same rules.
+
+Verification plan
+-----------------
+
+This specification and a reference model come before the RTL. The self-checking top-level testbench is written from
+this specification and the interface specification by someone other than the author of the RTL, and checks every result
+beat against the model. The slice is tested where it stands, through the top-level testbench. The runs are chosen with
+``+test=NAME``:
+
+====================== ============================================================================================
+Run                    Drives and checks
+====================== ============================================================================================
+``workload``           Sustained traffic with the input valid and the output ready. Prints ``FIGURE symbol_cycles``
+                       over at least 16 steady symbols (at most 256) and gives the activity for power.
+``reset_core``         ``rst_core_n`` alone in mid-traffic, the ports at every edge around it, and a transfer in the
+                       first cycle after it ends. Bus traffic runs on.
+``reset_bus``          ``rst_bus_n`` alone in mid-traffic, ``fe_out`` at every edge around it. Core traffic runs on.
+``reset_min``          Both resets at their minimum lengths, alone and together, in either order. The gate-level
+                       runs repeat it from random starts and from all ones.
+``backpressure``       ``m_axis_tready`` dropped in every cycle position of a result packet, and long stalls.
+``starved``            Gaps in the input stream, including idle periods longer than a symbol.
+``malformed``          Every protocol error of the interface specification, including a second packet for one cell.
+``config_change``      Control packets and initial sets in mid-stream, taking effect at the next window start.
+``window_limits``      N = 2 and 256, K = 1 and 16, full-scale taps and ties in the metric.
+``table_write``        Table writes against set loads on the hypothesis table port.
+``pruning``            K = 1 and K = 4 over at least 6 windows, with an assertion that no set holds a candidate twice.
+``reset_beats``        ``rst_core_n`` at every beat position of a data and of a configuration packet, then the next
+                       results and the table contents.
+====================== ============================================================================================
+
+Every run also asserts that ``fe_out`` equals ``fe_in`` two ``clk_bus`` edges earlier, outside the reset windows. No
+signal crosses between the clocks, so there is no transfer between clocks to reset in.
+
+Sign-off is the ``signoff`` command, configured in ``signoff/`` for ``pca_slice`` and ``kernite_pca``. It runs the
+testbench on the RTL and the netlists, coverage, mutants, equivalence, crossings, timing in both modes at the slow and
+fast corners, the layout, power and IR checks, and DRC and LVS. Our own short scripts cover what it does not:
+
+* a scan shift simulation through every chain
+* a four-state (Icarus) simulation in which no control output is unknown after reset
+* flat timing across the hierarchy
+* the floorplan and scan targets of the placed design (utilization, keep-outs, pin sides, macro orientation, chains,
+  routing layers) and the SLVT share
+* the pin comparison between the base and reduced outlines
+
+On every landing, CI runs the lock, design and bench checks (mutants from the first passing testbench on, coverage
+from RTL freeze on), ``signoff run --early`` on every level, and the flow through global placement of ``pca_slice``.
+``make signoff`` rebuilds every level from a clean checkout to GDS and runs the command and our scripts outside CI.
+Each run that decides something is recorded in ``runs/``.
