@@ -26,6 +26,72 @@ lef = "build/pca_slice/views/pca_slice.lef"
 gds = "build/pca_slice/final.gds"
 lib = { slow = "build/pca_slice/views/pca_slice_slow.lib", fast = "build/pca_slice/views/pca_slice_fast.lib", typical = "build/pca_slice/views/pca_slice_typical.lib" }
 
+# SHIFT-MODE AND SCAN PORT BUDGETS
+# The tester keeps half of the 10 ns shift period on each side of a scan pin.
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+# In functional mode the scan pins carry nothing; their delay is zero with setup cut and hold kept.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "s_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "fe_in*"
+modes = ["shift"]
+input_ns = [0.0, 0.450]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "fe_out*"
+modes = ["shift"]
+output_ns = [0.0, 0.450]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_bus_n"]
