@@ -256,7 +256,9 @@ Edge                           What is seen
 up to ``E+4``                  Normal operation. Beats that move at these edges and are not yet in a
                                closed staging bank are lost.
 after ``E+4``                  ``s_axis_tready`` and ``m_axis_tvalid`` are 0.
-``E+5`` to ``R+4``             Every core register of the top and of the slices holds its reset value.
+``E+5`` to ``R+4``             Every core control register of the top and of the slices holds its
+                               reset value. Data registers, which are loaded before each use, keep
+                               theirs.
 after ``R+5``                  ``s_axis_tready`` is 1. The first beat can move at edge ``R+6``. The
                                receiver drops beats until a header beat.
 ============================== ======================================================================
