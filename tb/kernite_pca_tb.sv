@@ -11,6 +11,7 @@ module kernite_pca_tb;
   localparam int PRINT_LIMIT = 100;
   localparam int STALL_LIMIT = 30000;
   localparam int TAIL_CYCLES = 2000;
+  localparam int HOLD_STOP_CYCLES = 1000;
   localparam int NEVER = 32'h3fff_ffff;
   localparam int INITIAL_CORE_RESET = 20;
   localparam int INITIAL_BUS_RESET = 6;
@@ -226,6 +227,8 @@ module kernite_pca_tb;
   int          sweep_left;
   bit          sweep_done;
   int          hold_low_left;
+  int          hold_low_min_beats;   // input beats that must move while m_axis_tready is held low
+  int          hold_low_start_beats;
   bit          output_waiting;
   logic [63:0] output_wait_data;
   bit          output_wait_last;
@@ -379,6 +382,8 @@ module kernite_pca_tb;
     sweep_left = 0;
     sweep_done = 0;
     hold_low_left = 0;
+    hold_low_min_beats = 0;
+    hold_low_start_beats = 0;
     output_waiting = 0;
     output_wait_data = '0;
     output_wait_last = 0;
@@ -606,8 +611,23 @@ module kernite_pca_tb;
     last_progress = edge_count;
   endtask
 
+  // Held results stop a slice only at the last symbol of its next window, so the input must keep moving for
+  // the symbols before it and then stop.
+  task automatic hold_low_checks();
+    int moved = beats_in - hold_low_start_beats;
+    $display("note: %0d input beats moved while m_axis_tready was held low", moved);
+    if (moved < hold_low_min_beats)
+      fail($sformatf("%0d input beats moved while m_axis_tready was held low, at least %0d expected", moved,
+                     hold_low_min_beats));
+    if (input_stall < HOLD_STOP_CYCLES)
+      fail($sformatf("input stopped only %0d cycles before a hold of m_axis_tready ended, at least %0d expected",
+                     input_stall, HOLD_STOP_CYCLES));
+    hold_low_min_beats = 0;
+  endtask
+
   task automatic output_step(input int edge_count);
     bit ready;
+    bit holding;
     if (core_checks_on && output_waiting && !in_core_reset_window(edge_count)) begin
       if (m_axis_tvalid !== 1'b1)
         fail("m_axis_tvalid fell before its beat moved");
@@ -615,7 +635,10 @@ module kernite_pca_tb;
         fail($sformatf("m_axis beat changed before it moved: %h became %h", output_wait_data, m_axis_tdata));
     end
 
+    holding = hold_low_left > 0;
     ready = choose_ready();
+    if (holding && hold_low_left == 0 && hold_low_min_beats > 0)
+      hold_low_checks();
     m_axis_tready = ready;
     output_waiting = 0;
     if (core_checks_on && m_axis_tvalid === 1'b1) begin
@@ -780,9 +803,11 @@ module kernite_pca_tb;
           end
         end
         OP_OUTPUT: begin
-          if (data[7:0] == READY_HOLD_LOW)
+          if (data[7:0] == READY_HOLD_LOW) begin
             hold_low_left = int'(data[47:16]);
-          else begin
+            hold_low_min_beats = int'(data[63:48]);
+            hold_low_start_beats = beats_in;
+          end else begin
             ready_mode = int'(data[7:0]);
             ready_percent = int'(data[15:8]);
             sweep_length = data[15:8] == 0 ? 1 : int'(data[15:8]);

@@ -168,8 +168,8 @@ class Run:
     def gaps(self, percent):
         self.op(OP_GAPS, percent)
 
-    def output(self, mode, value=0, cycles=0):
-        self.op(OP_OUTPUT, mode | (value << 8) | (cycles << 16))
+    def output(self, mode, value=0, cycles=0, min_input_beats=0):
+        self.op(OP_OUTPUT, mode | (value << 8) | (cycles << 16) | (min_input_beats << 48))
         if mode == READY_HOLD_LOW:
             self.estimate += cycles
 
@@ -358,10 +358,20 @@ def run_reset_min():
     # core alone at minimum length from a random state
     run.garbage(2500)
     run.core_reset(length=CORE_RESET_MIN)
-    run.fill_table(candidates=range(24))
+    run.fill_table(candidates=range(32))
     run.control(2, 3)
     run.symbols(6)
     run.drain()
+
+    # core alone while the sets of the next window are loading
+    # The set load follows the first data packet of a window by some 80 cycles and lasts about 150, so these
+    # delays put the reset at several points of it.
+    for delay in (85, 115, 145, 175):
+        run.data(0)
+        run.core_reset(length=CORE_RESET_MIN, delay=delay)
+        run.control(2, 3)
+        run.symbols(4)
+        run.drain()
 
     # both together at minimum length
     run.garbage(1500)
@@ -419,15 +429,28 @@ def run_backpressure():
     run.control(3, 2)
     run.symbols(9)
     run.drain()
+
+    # results held from the end of a long window: the slices still run all but the last symbol of the next one
+    window_length = 8
+    run.output(READY_ALWAYS)
+    run.finish_window()
+    run.control(window_length, 4)
+    run.symbols(2 * window_length)
+    if run.model.window_open or run.model.bank:
+        raise pca.ModelError("the hold must start at a window boundary")
+    run.output(READY_HOLD_LOW, 0, 5000, (window_length - 1) * pca.CELLS * pca.PACKET_BEATS[pca.TYPE_DATA])
+    run.symbols(window_length + 4)
+    run.finish_window()
+    run.drain()
     return run
 
 
 def run_starved():
     run = Run("starved", 606)
     run.output(READY_RANDOM, 70)
+    run.gaps(50)
     run.fill_table()
     run.control(3, 4)
-    run.gaps(50)
     run.symbols(6)
     run.gaps(85)
     run.symbols(3)
