@@ -1,7 +1,13 @@
 import math
+import os
+import re
 
-LANES = 4
+# LANES is read from the RTL's include file, the one place where it is set.
+CONFIG_FILE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "kernite_pca_config.vh")
+with open(CONFIG_FILE) as config:
+    LANES = int(re.search(r"`define PCA_LANES (\d+)", config.read()).group(1))
 HYPS = 4 * LANES
+SET_BEATS = (HYPS + 7) // 8
 CELLS = 4
 TAPS = 64
 CANDIDATES = 64
@@ -13,7 +19,7 @@ TYPE_TABLE = 2
 TYPE_INITIAL = 3
 TYPE_RESULT = 8
 
-PACKET_BEATS = {TYPE_DATA: 1 + TAPS // 2, TYPE_CONTROL: 2, TYPE_TABLE: 2, TYPE_INITIAL: 1 + HYPS // 8}
+PACKET_BEATS = {TYPE_DATA: 1 + TAPS // 2, TYPE_CONTROL: 2, TYPE_TABLE: 2, TYPE_INITIAL: 1 + SET_BEATS}
 
 RESET_WINDOW_LENGTH = 8
 RESET_KEPT = 4
@@ -150,11 +156,11 @@ def table_packet(cell, candidate, frequency, rate):
 
 def initial_packet(cell, candidates):
     beats = [(header(TYPE_INITIAL, cell), 0)]
-    for part in range(HYPS // 8):
+    for part in range(SET_BEATS):
         word = 0
-        for slot in range(8):
+        for slot in range(min(8, HYPS - 8 * part)):
             word |= (candidates[8 * part + slot] & 0x3F) << (6 * slot)
-        beats.append((word, 1 if part == HYPS // 8 - 1 else 0))
+        beats.append((word, 1 if part == SET_BEATS - 1 else 0))
     return beats
 
 
@@ -279,6 +285,7 @@ class KernitePcaModel:
             for word in payload:
                 for slot in range(8):
                     candidates.append((word >> (6 * slot)) & 0x3F)
+            candidates = candidates[:HYPS]
             if len(set(candidates)) != HYPS:
                 self._drop("repeated candidate in initial set")
                 return

@@ -78,8 +78,8 @@ set_false_path -hold -from [get_ports rst_bus_n]
 # SCAN
 # Chains 0 to 15 and every slice chain run on clk_core, chains 16 to 18 on clk_bus.
 # In this mode the ports carry no data, so they are given no time outside the block.
-set bus_scan_in [get_ports {scan_in[20] scan_in[21] scan_in[22]}]
-set bus_scan_out [get_ports {scan_out[20] scan_out[21] scan_out[22]}]
+set bus_scan_in [get_ports {scan_in[18] scan_in[19] scan_in[20]}]
+set bus_scan_out [get_ports {scan_out[18] scan_out[19] scan_out[20]}]
 set core_scan_in [delete_from_list [get_ports scan_in*] $bus_scan_in]
 set core_scan_out [delete_from_list [get_ports scan_out*] $bus_scan_out]
 set_input_delay {*}$core_clock 0 $core_scan_in

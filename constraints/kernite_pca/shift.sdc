@@ -37,8 +37,8 @@ set bus_clock [at_mean_arrival clk_bus]
 # Chains 0 to 15 and every slice chain run on clk_core, chains 16 to 18 on clk_bus.
 # The tester drives scan_in and strobes scan_out at mid-cycle, so it keeps half of the 10 ns
 # shift period and the block has the other half for the wires from the west pins to the chain ends.
-set bus_scan_in [get_ports {scan_in[20] scan_in[21] scan_in[22]}]
-set bus_scan_out [get_ports {scan_out[20] scan_out[21] scan_out[22]}]
+set bus_scan_in [get_ports {scan_in[18] scan_in[19] scan_in[20]}]
+set bus_scan_out [get_ports {scan_out[18] scan_out[19] scan_out[20]}]
 set core_scan_in [delete_from_list [get_ports scan_in*] $bus_scan_in]
 set core_scan_out [delete_from_list [get_ports scan_out*] $bus_scan_out]
 set_input_delay {*}$core_clock -max 5000 $core_scan_in
