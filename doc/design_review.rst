@@ -6,7 +6,7 @@ and the plan. They worked concrete cases through it step by step, recomputed its
 they could show with a failing case.
 
 Every finding below is fixed in the specification and the interface specification (Kernite-PCA interface). A run
-written as "planned" has not landed yet. Testbench runs are named by their ``+test`` value, and flow runs are recorded
+written as "planned" has not run yet. Testbench runs are named by their ``+test`` value, and flow runs are recorded
 under ``runs/``.
 
 .. list-table::
@@ -26,7 +26,7 @@ under ``runs/``.
      - high
      - The peak port runs on credits, with a buffer of 4 peaks per slice in the formatter. The output stream is a
        register slice loaded straight from ``m_axis_tready``.
-     - planned: ``backpressure`` (``m_axis_tready`` dropped in every cycle position of a peak transfer, every beat
+     - ``backpressure`` (``m_axis_tready`` dropped in every cycle position of a peak transfer, every beat
        checked against the model)
    * - R2
      - The refill for window w+2 skipped the set running in w+1 instead of S(w). With K = 1, a neighbour that sat in
@@ -35,7 +35,7 @@ under ``runs/``.
      - high
      - S(w+2) is built from S(w) alone: its best K, then the neighbours of the kept members that are neither in S(w)
        nor taken, then the unkept members in rank order.
-     - planned: ``pruning`` (K = 1 and 4 over at least 6 windows, assertion that no set holds a candidate twice)
+     - ``pruning`` (K = 1 and 4 over at least 6 windows, assertion that no set holds a candidate twice)
    * - R3
      - To write tap 0 of symbol n+1 in cycle 256, the receiver takes its header while the filling bank still holds
        cell 0 of symbol n. The rule "a packet for a cell that the filling bank holds is an error" then fires every
@@ -43,7 +43,7 @@ under ``runs/``.
      - medium
      - A bank closes when it holds all four cells, and later packets go to the other bank once it has drained. Only a
        second packet for one cell in an open bank is an error, and the first packet is kept.
-     - planned: ``workload`` (``symbol_cycles`` at most 256, no error raised) and ``malformed`` (duplicate packet)
+     - ``workload`` (``symbol_cycles`` at most 256, no error raised) and ``malformed`` (duplicate packet)
    * - R4
      - Bus stages at one and two thirds of the width, together with the rule that every port is registered at its
        pin, give four stages, twice the owner's latency. The columns alone leave 175 um of unregistered wire at each
@@ -51,7 +51,7 @@ under ``runs/``.
      - medium
      - Stage 1 stands next to the ``fe_in`` pins and stage 2 next to the ``fe_out`` pins. The one segment between
        them is about 510 um, with 806 ps of the period left for it at the slow corner.
-     - planned: the assertion in every testbench run that ``fe_out`` equals ``fe_in`` two ``clk_bus`` edges earlier,
+     - the assertion in every testbench run that ``fe_out`` equals ``fe_in`` two ``clk_bus`` edges earlier,
        and the slow-corner slack of the segment in the first routed run of ``kernite_pca``
    * - R5
      - With two-stage synchronizers and synchronous resets, ``fe_out`` still carries data two edges after
@@ -63,7 +63,7 @@ under ``runs/``.
      - The interface specification gives the edge at which each reset reaches the logic and the edge at which it
        leaves, and what every port shows around them, with the one-edge spread. The bus clear comes from a local copy
        of the synchronized reset at each column.
-     - planned: ``reset_core``, ``reset_bus``, ``reset_min``
+     - ``reset_core``, ``reset_bus``, ``reset_min``
    * - R6
      - The banks need 50 ps of hold on 74 inputs. About five hold buffers on each input of 8 banks are some 3,000
        cells in the bank channels, which are already the congestion risk of the slice.
@@ -80,7 +80,7 @@ under ``runs/``.
      - high
      - Bit 63 marks a header beat and is 0 in every other beat. After a reset or a protocol error the receiver drops
        beats until a marked header, and it drops a packet whose ``tlast`` comes at the wrong count.
-     - planned: ``reset_beats`` (the reset at every beat position of a data and of a configuration packet, then the
+     - ``reset_framing`` (the reset at every beat position of a data and of a configuration packet, then the
        results and the table contents)
    * - R8
      - The synchronous reset cannot reach registers behind a closed clock gate. The peak register gate opens only on
@@ -104,4 +104,5 @@ under ``runs/``.
        starts its next last symbol, so the block hangs. At 3 the results go to the wrong hypotheses.
      - medium
      - ``LANES`` is defined once in ``rtl/kernite_pca_config.vh``, which both levels read.
-     - planned: a testbench pass at each ``LANES`` value tried during sizing, recorded in ``runs/``
+     - a testbench pass at ``LANES`` = 3 and 4 (runs/r01). At 5 the bench fails (``reset_framing``, and 266 cycles
+       a symbol), which is open.

@@ -467,15 +467,15 @@ Run                    Drives and checks
 ``backpressure``       ``m_axis_tready`` dropped in every cycle position of a result packet, and long stalls.
 ``starved``            Gaps in the input stream, including idle periods longer than a symbol.
 ``malformed``          Every protocol error of the interface specification, including a second packet for one cell.
-``config_change``      Control packets and initial sets in mid-stream, taking effect at the next window start.
-``window_limits``      N = 2 and 256, K = 1 and 16, full-scale taps and ties in the metric.
-``table_write``        Table writes against set loads on the hypothesis table port.
+``config``             Control packets, initial sets and table writes in mid-stream, taking effect at the next
+                       window start, and table writes just before and after a window start and during set loads.
+``windows``            N = 2 and 256, full-scale taps and ties in the metric.
 ``pruning``            K = 1 and K = 4 over at least 6 windows, with an assertion that no set holds a candidate twice.
-``reset_beats``        ``rst_core_n`` at every beat position of a data and of a configuration packet, then the next
+``reset_framing``      ``rst_core_n`` at every beat position of a data and of a configuration packet, then the next
                        results and the table contents.
 ====================== ============================================================================================
 
-Every run also asserts that ``fe_out`` equals ``fe_in`` two ``clk_bus`` edges earlier, outside the reset windows. No
+Every run also asserts that ``fe_out`` equals ``fe_in`` as sampled at the edge before, outside the reset windows. No
 signal crosses between the clocks, so there is no transfer between clocks to reset in.
 
 Sign-off is the ``signoff`` command, configured in ``signoff/`` for ``pca_slice`` and ``kernite_pca``. It runs the

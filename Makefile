@@ -1,0 +1,158 @@
+THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+export THREADS FLOW_HOME
+
+LEVELS := pca_slice kernite_pca
+SLICE_VIEWS := $(addprefix build/pca_slice/views/pca_slice, .lef _slow.lib _fast.lib _typical.lib)
+
+RTL := $(sort $(wildcard rtl/*.v rtl/*.vh rtl/*.sv))
+FLOW_LIB := flow/lib/kit.tcl flow/lib/config.tcl flow/lib/common.tcl
+LEVEL_FILES = flow/$*/setup.tcl flow/$*/clock.tcl $(wildcard constraints/$*/flow.sdc)
+
+OPENROAD := openroad -no_init -threads $(THREADS) -exit
+
+.DELETE_ON_ERROR:
+.SECONDARY:
+.SECONDEXPANSION:
+.PHONY: FORCE ci ci-flow check-floorplan check-floorplan-broken \
+	$(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) power-$(level) \
+	global-place-$(level) place-$(level) early-$(level) check-floorplan-$(level)) views
+
+# CONTENT STAMPS
+# The checkout is laid anew each session, so dates say nothing. Each stage has
+# a stamp that holds the hash of its inputs and of the settings below, and is
+# rewritten only when that hash changes.
+STAMP_SETTINGS = THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME)
+
+define update_stamp
+	@mkdir -p $(@D)
+	@{ echo "$(STAMP_SETTINGS)"; sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
+endef
+
+# A stage runs in its own tool session, logs to build/LEVEL/STAGE.log and
+# prints its run time there.
+define run_stage
+	@echo "$(1) $*"
+	@start=$$(date +%s); \
+	if LEVEL=$* $(2) > build/$*/$(1).log 2>&1; then \
+		echo "elapsed $$(( $$(date +%s) - start )) s" >> build/$*/$(1).log; \
+		grep -h "^$(1):\|^timing:\|^macros:\|^scan:" build/$*/$(1).log || true; \
+	else \
+		tail -20 build/$*/$(1).log; exit 1; \
+	fi
+endef
+
+# SYNTHESIS
+build/%/synth.stamp: $(RTL) flow/lib/synth.tcl flow/$$*/setup.tcl $(FLOW_LIB) FORCE
+	$(update_stamp)
+
+build/%/synth.v: build/%/synth.stamp
+	$(call run_stage,synth,yosys -c flow/lib/synth.tcl)
+
+# FLOORPLAN, SCAN FLOPS AND TAPS
+# The top reads the slice's abstract and timing views.
+VIEWS_kernite_pca := $(SLICE_VIEWS)
+
+build/%/floorplan.stamp: build/%/synth.v flow/lib/floorplan.tcl flow/lib/scan.tcl \
+		flow/$$*/floorplan.tcl $$(LEVEL_FILES) $(FLOW_LIB) $$(VIEWS_$$*) FORCE
+	$(update_stamp)
+
+build/%/floorplan.odb: build/%/floorplan.stamp
+	$(call run_stage,floorplan,$(OPENROAD) flow/lib/floorplan.tcl)
+
+# POWER GRID
+build/%/power.stamp: build/%/floorplan.odb flow/lib/power.tcl flow/$$*/power.tcl \
+		$$(LEVEL_FILES) $(FLOW_LIB) FORCE
+	$(update_stamp)
+
+build/%/power.odb: build/%/power.stamp
+	$(call run_stage,power,$(OPENROAD) flow/lib/power.tcl)
+
+# GLOBAL PLACEMENT AND SCAN STITCHING
+build/%/global_place.stamp: build/%/power.odb flow/lib/global_place.tcl flow/lib/scan.tcl \
+		$$(LEVEL_FILES) $(FLOW_LIB) $$(VIEWS_$$*) FORCE
+	$(update_stamp)
+
+build/%/global_place.odb: build/%/global_place.stamp
+	$(call run_stage,global_place,$(OPENROAD) flow/lib/global_place.tcl)
+
+# REPAIR AND DETAILED PLACEMENT
+build/%/place.stamp: build/%/global_place.odb flow/lib/place.tcl \
+		$$(LEVEL_FILES) $(FLOW_LIB) $$(VIEWS_$$*) FORCE
+	$(update_stamp)
+
+build/%/place.odb: build/%/place.stamp
+	$(call run_stage,place,$(OPENROAD) flow/lib/place.tcl)
+
+# SLICE VIEWS
+# The abstract and one timing model a corner, each from the placed slice in a
+# session of its own.
+build/pca_slice/views.stamp: build/pca_slice/place.odb flow/lib/views.tcl \
+		constraints/pca_slice/views.sdc flow/pca_slice/setup.tcl $(FLOW_LIB) FORCE
+	$(update_stamp)
+
+build/pca_slice/views/pca_slice.lef: build/pca_slice/views.stamp
+	@mkdir -p $(@D)
+	LEVEL=pca_slice VIEW=lef $(OPENROAD) flow/lib/views.tcl > build/pca_slice/views_lef.log 2>&1 \
+		|| { tail -20 build/pca_slice/views_lef.log; exit 1; }
+
+build/pca_slice/views/pca_slice_%.lib: build/pca_slice/views.stamp
+	@mkdir -p $(@D)
+	LEVEL=pca_slice VIEW=$* $(OPENROAD) flow/lib/views.tcl > build/pca_slice/views_$*.log 2>&1 \
+		|| { tail -20 build/pca_slice/views_$*.log; exit 1; }
+
+views: $(SLICE_VIEWS)
+
+# STAGE TARGETS
+$(foreach level,$(LEVELS),$(eval synth-$(level): build/$(level)/synth.v))
+$(foreach level,$(LEVELS),$(eval floorplan-$(level): build/$(level)/floorplan.odb))
+$(foreach level,$(LEVELS),$(eval power-$(level): build/$(level)/power.odb))
+$(foreach level,$(LEVELS),$(eval global-place-$(level): build/$(level)/global_place.odb))
+$(foreach level,$(LEVELS),$(eval place-$(level): build/$(level)/place.odb))
+
+# EARLY SIGN-OFF
+# Constraints and taps of each level on its placed database.
+$(foreach level,$(LEVELS),$(eval early-$(level): build/$(level)/place.odb ; \
+	signoff run signoff/$(level).toml --early build/$(level)/place.odb))
+
+# FLOORPLAN AND SCAN TARGETS
+CHECK_FLOORPLAN = LEVEL=$(1) DB=$(2) $(OPENROAD) scripts/check_floorplan.tcl
+
+$(foreach level,$(LEVELS),$(eval check-floorplan-$(level): build/$(level)/place.odb ; \
+	$$(call CHECK_FLOORPLAN,$(level),build/$(level)/place.odb)))
+
+check-floorplan: $(foreach level,$(LEVELS),check-floorplan-$(level)) check-floorplan-broken
+
+# The check must be seen to fail: one bank of a copy of the placed slice is
+# moved into the north strip, and the check has to reject that copy for it.
+build/pca_slice/broken.stamp: build/pca_slice/global_place.odb flow/lib/broken_copy.tcl \
+		$(FLOW_LIB) FORCE
+	$(update_stamp)
+
+build/pca_slice/broken.odb: build/pca_slice/broken.stamp
+	LEVEL=pca_slice $(OPENROAD) flow/lib/broken_copy.tcl > build/pca_slice/broken.log 2>&1 \
+		|| { tail -20 build/pca_slice/broken.log; exit 1; }
+
+check-floorplan-broken: build/pca_slice/broken.odb
+	@if $(call CHECK_FLOORPLAN,pca_slice,build/pca_slice/broken.odb) \
+		> build/pca_slice/check_broken.log 2>&1; then \
+		echo "check_floorplan passed a slice with a bank in the north strip"; exit 1; \
+	elif grep "FAIL.*north strip\|FAIL  no instance above" build/pca_slice/check_broken.log; then \
+		echo "check_floorplan rejected the broken copy, as it must"; \
+	else \
+		echo "check_floorplan failed on the broken copy for another reason"; \
+		tail -20 build/pca_slice/check_broken.log; exit 1; \
+	fi
+
+# CI
+# Synthesis through global placement of the slice, which stops on an
+# unconstrained endpoint, an SDC name that matches nothing, an illegal macro or
+# an open supply pin, then the floorplan and scan check on that placement.
+ci-flow: build/pca_slice/global_place.odb
+	$(call CHECK_FLOORPLAN,pca_slice,build/pca_slice/global_place.odb)
+
+# Every CI step: function checks of both levels, the flow above, the broken-copy
+# check and the early sign-off of both levels.
+ci:
+	scripts/run_ci.sh

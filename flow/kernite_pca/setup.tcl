@@ -1,0 +1,52 @@
+set design kernite_pca
+set clock_period_ps 943
+set flow_sdc constraints/kernite_pca/flow.sdc
+
+# SYNTHESIS
+# Locked cell limit and planned estimate
+set cell_limit 24000
+set cell_plan 12000
+set memory_macros {fakeram_256x64 fakeram7_256x32}
+set hardened_blocks {pca_slice}
+set keep_registers {bus_stage1_reset bus_stage2_reset}
+set keep_modules {bus_pipeline spine_stage}
+
+# FLOORPLAN
+# The north strip is kept free of macros, pins and rows, so the outline can
+# lose 2% of its height without moving anything.
+set die_width 526.0
+set die_height 219.0
+set north_strip [expr {0.02 * $die_height + 2.0}]
+set core_margin 0.54
+set macro_halo 1.08
+set slice_expression {u_slice_(\d+)}
+set slice_gap 8.0
+set routing_layers {M2 M7}
+
+# Spine, west to east, from the west core edge (um)
+set receiver_width 22.0
+set staging_channel 20.0
+set formatter_width 16.0
+set bus_column_width 5.4
+set spine_stage_size {24.0 10.0}
+
+# Register groups
+set bus_stage1_cells {u_bus_pipeline/stage1_data* bus_stage1_reset_reg}
+set bus_stage2_cells {u_bus_pipeline/fe_out* bus_stage2_reset_reg}
+set spine_stage_expression {^u_spine_stage_(\d+)/}
+
+# Pins
+set bus_pin_layer M4
+set stream_pin_layer M6
+set control_pin_layer M4
+
+# SCAN
+# group, chains, clock, first scan port
+set scan_groups [list \
+  core [rtl_define PCA_TOP_CORE_CHAINS] clk_core 0 \
+  bus [rtl_define PCA_TOP_BUS_CHAINS] clk_bus [rtl_define PCA_TOP_CORE_CHAINS]]
+set scan_chain_limit 280
+set synchronizer_first_stages {u_*_reset_sync?stage1_n_reg}
+
+# PLACEMENT
+set place_density 0.55

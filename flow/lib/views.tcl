@@ -1,0 +1,26 @@
+source flow/lib/common.tcl
+
+set view $::env(VIEW)
+file mkdir $out/views
+read_db $out/place.odb
+
+# ABSTRACT
+if {$view eq "lef"} {
+  write_abstract_lef -bloat_occupied_layers $out/views/$design.lef
+  exit
+}
+
+# TIMING MODEL
+# One corner a session: with several loaded, every view would get the slow
+# corner's clock-to-output. The views SDC has no driving cell, which the model
+# would otherwise count into every arc.
+foreach lib [kit_libs $view {L SL}] {
+  read_liberty $lib
+}
+foreach macro $memory_macros {
+  read_liberty [kit_macro_lib $macro]
+}
+read_checked_sdc $views_sdc
+setup_parasitics
+estimate_parasitics -placement
+write_timing_model -library_name ${design}_$view -cell_name $design $out/views/${design}_$view.lib

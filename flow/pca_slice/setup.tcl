@@ -1,0 +1,36 @@
+set design pca_slice
+set clock_period_ps 943
+set flow_sdc constraints/pca_slice/flow.sdc
+set views_sdc constraints/pca_slice/views.sdc
+
+# SYNTHESIS
+# Locked cell limit and planned estimate
+set cell_limit 52000
+set cell_plan 26000
+set memory_macros {fakeram_256x64}
+set hardened_blocks {}
+set keep_registers {}
+set keep_modules {rotate_lane}
+
+# FLOORPLAN
+# The north strip is kept free of macros, pins and rows, so the outline can
+# lose 2% of its height without moving anything.
+set die_width 120.0
+set die_height 143.64
+set north_strip [expr {0.02 * $die_height + 2.0}]
+set core_margin 0.54
+set banks_per_lane 2
+set lane_expression {lane\D*(\d+)}
+set macro_halo 1.08
+set pin_layer M5
+set pin_pitch 0.384
+set routing_layers {M2 M6}
+
+# SCAN
+# group, chains, clock, first scan port
+set scan_groups [list core [rtl_define PCA_SLICE_CHAINS] clk_core 0]
+set scan_chain_limit 280
+set synchronizer_first_stages {}
+
+# PLACEMENT
+set place_density 0.62

@@ -1,0 +1,56 @@
+#!/usr/bin/env bash
+# Runs each CI step, keeps going after a failure, and ends with the count of passed and failed steps.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+
+step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$(date +%s)
+  echo "=== $name: $*"
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS  $name ($(( $(date +%s) - start )) s)"
+  else
+    failed=$((failed + 1))
+    echo "FAIL  $name ($(( $(date +%s) - start )) s), last lines of $log:"
+    tail -25 "$log"
+  fi
+}
+
+# A verdict line other than PASS or PARTIAL fails the step, as does a non-zero exit.
+signoff_step() {
+  local log=$1
+  shift
+  signoff run "$@" > "$log.run" 2>&1
+  local status=$?
+  cat "$log.run"
+  if [ $status -ne 0 ]; then
+    return $status
+  fi
+  tail -1 "$log.run" | grep -qE "^SIGNOFF (PASS|PARTIAL)"
+}
+
+# FUNCTION
+step function-kernite_pca signoff_step build/ci/function-kernite_pca \
+  signoff/kernite_pca.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-kernite_pca -j 8
+step function-pca_slice signoff_step build/ci/function-pca_slice \
+  signoff/pca_slice.toml --only lock,design,bench,mutants --out build/ci/signoff-pca_slice -j 8
+
+# FLOW OF THE SLICE THROUGH GLOBAL PLACEMENT
+step flow-pca_slice make ci-flow
+step floorplan-check-pca_slice make check-floorplan-broken
+
+# EARLY SIGN-OFF
+step early-pca_slice signoff_step build/ci/early-pca_slice \
+  signoff/pca_slice.toml --early build/pca_slice/global_place.odb --out build/ci/early-pca_slice -j 8
+step synth-kernite_pca make synth-kernite_pca
+step early-kernite_pca signoff_step build/ci/early-kernite_pca \
+  signoff/kernite_pca.toml --early build/kernite_pca/synth.v --out build/ci/early-kernite_pca -j 8
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
