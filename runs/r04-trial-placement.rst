@@ -37,8 +37,16 @@ Worst paths::
     kernite_pca  clk_core  +39.5  m_axis_tready -> peak_credit[2]_reg
     kernite_pca  clk_bus   -47.8  u_bus_pipeline/fe_out[36]_reg -> fe_out[36]
 
-The one bus miss is a stage-2 register to its own output pin, 4.7% of the period, and the next is +2.2 ps. Its
-cause is not traced yet.
+The one bus miss is a stage-2 register to its own output pin, 4.7% of the period, and the next is +2.2 ps. The
+register stands far from its pin: its output passes an inverter and four repeaters (438 ps from the register's
+output to the pin) against the 537 ps that the 450 ps budget leaves::
+
+    u_bus_pipeline/fe_out[36]_reg/QN   147.1
+    place4956/Y (BUFx6f)               298.4
+    wire3073/Y (BUFx12f)               557.8
+    fe_out[36] (out)                   585.1   required 537.2   slack -47.8
+
+The stage-2 registers need a region next to the east edge, each beside its pin, in the next run.
 
 The floorplan check passed on both placed levels and rejected the broken copy (one bank moved into the north
 strip). ``signoff run --early`` gave SIGNOFF PARTIAL at both levels (lock, sdc, constrained, exceptions and the
