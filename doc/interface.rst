@@ -311,6 +311,7 @@ Port                  Dir   Use
 ===================== ===== ==========================================================================
 
 Tap port. The top sends the 64 taps of a symbol in tap order, at most one a cycle, and only while it holds a credit.
+The first symbol after ``rst_n`` is the first of a window.
 It holds 8 credits after reset (the depth of the slice's tap FIFO).
 
 Set-load port. A set is ``3 x HYPS`` beats. For slot ``h``, beat ``3h`` holds ``f[15:0]``, beat ``3h+1`` holds

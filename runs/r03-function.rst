@@ -26,7 +26,11 @@ The slice's mutants are drawn over its own modules, the top's over the whole RTL
 The two top survivors were traced at LANES = 4: port traces with and without each mutant are equal in 18 runs
 (zeros, ones and random starts), because the spine register's reset value is overwritten before the formatter leaves
 reset, and the register behind the hyp gate is data that the slice reads only with a valid beat. The four slice
-survivors have not been traced yet and stay open.
+survivors were traced at LANES = 3 with a monitor of all four slices' ports and every result beat: the traces
+with and without each mutant are equal in all 12 runs (about 180,000 slice port changes and 9,600 result beats),
+while a caught mutant run as a control differs on 2,508 lines. Each one shows only if a symbol that does not start a
+window follows a slice reset, which the top never sends; the interface specification now states that rule for the
+slice's tap port.
 
 Earlier, at LANES = 4, the backpressure run was extended to require that the slices run through the first N-1
 symbols of the next window while results are held (this caught a mutant of the last-symbol wait), reset_min
