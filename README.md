@@ -15,11 +15,11 @@ trees, routing, GDS and the full `signoff run` come next.
 
 | Target | Specification | Measured | Commit, run |
 | --- | --- | --- | --- |
-| Core clock, SS | 943 ps | slice +10.8 ps, top +39.5 ps WNS at placement, ideal clocks | this commit, runs/r04 |
-| Bus clock, SS | 1017.25 ps | top -47.8 ps WNS at placement (one endpoint) | this commit, runs/r04 |
-| Throughput | 256 cycles a symbol | 256 (`FIGURE symbol_cycles`, run `workload`) | this commit, runs/r03 |
+| Core clock, SS | 943 ps | slice +10.8 ps, top +39.5 ps WNS at placement, ideal clocks | 42b13aa, runs/r04 |
+| Bus clock, SS | 1017.25 ps | top -47.8 ps WNS at placement (one endpoint) | 42b13aa, runs/r04 |
+| Throughput | 256 cycles a symbol | 256 (`FIGURE symbol_cycles`, run `workload`) | 42b13aa, runs/r03 |
 | Slice size | about 26,000 cells | 25,409 cells after synthesis, LANES = 3 | 4d47179, runs/r01 |
-| Top size | about 12,000 cells | 20,014 cells after synthesis | this commit, runs/r04 |
+| Top size | about 12,000 cells | 20,014 cells after synthesis | 42b13aa, runs/r04 |
 | Macros | 8 a slice, 3 at the top (LANES = 4) | 6 a slice, 3 at the top (LANES = 3): 27 | runs/r01 |
 | SLVT share | at most 25% | slice 0.1%, top 0.4% at placement | runs/r04 |
 | Partition utilization | 51% at RTL freeze | 51.1% placed, outline 120 x 143.64 um | runs/r04 |
