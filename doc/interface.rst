@@ -124,8 +124,8 @@ Port               Dir   Clock     Use
 
 Both streams follow AXI4-Stream: a beat moves at a rising edge of ``clk_core`` where ``tvalid`` and ``tready`` are
 both 1. ``s_axis_tready`` and every output are driven from registers. The output stream is a register slice loaded
-when ``m_axis_tready`` is 1 or the slice is empty, so ``m_axis_tready`` may change in any cycle and no beat is lost or
-repeated. Once ``m_axis_tvalid`` is 1 it stays 1, with the same data, until the beat moves.
+when ``m_axis_tready`` is 1 or the slice is empty, with one skid entry behind it, so ``m_axis_tready`` may change in
+any cycle and no beat is lost or repeated. Once ``m_axis_tvalid`` is 1 it stays 1, with the same data, until the beat moves.
 
 In functional mode ``scan_en`` and ``test_mode`` are 0 and ``scan_out`` has no meaning.
 

@@ -206,7 +206,10 @@ scan             ``scan_en``, ``test_mode``, ``scan_in[N-1:0]``, ``scan_out[N-1:
 
 Every top input and output is registered next to its pin. The two bus stages are its pin registers. The output
 stream is a register slice whose load enable comes straight from ``m_axis_tready``, because a registered ready would
-drop or repeat a beat. Ports are driven by ``BUFx2_ASAP7_75t_L`` and loaded with 4 fF.
+drop or repeat a beat. Behind it stands one skid entry: the formatter sends a beat into the output stage whenever the
+skid entry is empty, and a beat sent while the slice holds a stalled one waits there. ``m_axis_tready`` therefore
+loads only the output registers and the skid flag, not the peak buffers, the packet sequence or the peaks reported
+to the pruning unit. Ports are driven by ``BUFx2_ASAP7_75t_L`` and loaded with 4 fF.
 
 Port budgets count from the mean clock arrival at the port registers. The outside takes the budget and the
 uncertainty, and the rest is ours:

@@ -126,8 +126,7 @@ module result_formatter (
   wire [63:0] result_beat = {11'd0, output_slot, 2'd0, send_candidate, 2'd0, head[37:0]};
 
   // NEXT BEAT
-  // Everything that moves with a beat is prepared from registers, so that
-  // m_axis_tready, which arrives late in the cycle, only selects it.
+  // Everything that moves with a beat is prepared from registers.
   wire        header_next = ~output_header & slot_last;
   wire [1:0]  cell_next = header_next ? output_cell + 2'd1 : output_cell;
   wire [4:0]  slot_next = output_header ? output_slot : (slot_last ? 5'd0 : output_slot + 5'd1);
@@ -148,11 +147,12 @@ module result_formatter (
   wire window_skip = output_header & (output_cell == 2'd0) & window_abandoned[window_current[1:0]];
   wire ready_to_send = available & ~window_skip;
 
-  // The register slice loads straight from m_axis_tready.
-  wire load = ~m_axis_tvalid | m_axis_tready;
-  wire fire = load & ready_to_send;
+  // A beat is sent into the output stage whenever its skid entry is empty, a
+  // registered condition, so that m_axis_tready reaches only the output stage.
+  reg         skid_valid;
+  wire        fire = ~skid_valid & ready_to_send;
 
-  assign pop = {CELLS{load}} & pop_select;
+  assign pop = {CELLS{~skid_valid}} & pop_select;
   assign send_cell = output_cell;
 
   always @(posedge clk) begin
@@ -168,8 +168,8 @@ module result_formatter (
   end
 
   // WINDOW NUMBER
-  // The count steps one cycle after the last beat of cell 3 to keep the late
-  // ready out of its carry chain. A header in that cycle takes the new value.
+  // The count steps one cycle after the last beat of cell 3 to keep it out of
+  // the carry chain. A header in that cycle takes the new value.
   always @(posedge clk) begin
     if (reset) begin
       window_step <= 1'b0;
@@ -184,12 +184,36 @@ module result_formatter (
     end
   end
 
-  // OUTPUT REGISTER SLICE
+  // OUTPUT STAGE: REGISTER SLICE AND SKID ENTRY
+  // The output registers load when they are empty or m_axis_tready is 1. A beat
+  // sent while they hold a stalled beat waits in the skid entry, which then
+  // stops further beats until it has moved into the output registers. A ready
+  // that falls therefore loses no beat and repeats none, and only the output
+  // registers and the skid flag see the port.
+  wire [63:0] beat = output_header ? header_beat : result_beat;
+  wire        beat_last = ~output_header & slot_last;
+  wire        load = ~m_axis_tvalid | m_axis_tready;
+  reg  [63:0] skid_data;
+  reg         skid_last;
+
   always @(posedge clk) begin
     if (port_reset | reset) begin
       m_axis_tvalid <= 1'b0;
-    end else if (load) begin
-      m_axis_tvalid <= ready_to_send;
+      skid_valid <= 1'b0;
+    end else begin
+      if (load) begin
+        m_axis_tvalid <= skid_valid | fire;
+      end
+      skid_valid <= skid_valid ? ~load : fire & ~load;
+    end
+  end
+
+  // The skid entry takes every beat while it is empty; its flag says whether
+  // the beat stayed.
+  always @(posedge clk) begin
+    if (~skid_valid) begin
+      skid_data <= beat;
+      skid_last <= beat_last;
     end
   end
 
@@ -197,15 +221,15 @@ module result_formatter (
     if (port_reset | reset) begin
       m_axis_tdata <= 64'd0;
       m_axis_tlast <= 1'b0;
-    end else if (fire) begin
-      m_axis_tdata <= output_header ? header_beat : result_beat;
-      m_axis_tlast <= ~output_header & slot_last;
+    end else if (load & (skid_valid | fire)) begin
+      m_axis_tdata <= skid_valid ? skid_data : beat;
+      m_axis_tlast <= skid_valid ? skid_last : beat_last;
     end
   end
 
   // PEAKS TO THE PRUNING UNIT
-  // These registers also step the set history of the sent beat, one cycle
-  // after it moved, so that m_axis_tready stops at this unit.
+  // These registers also step the set history of a beat one cycle after it was
+  // sent into the output stage.
   always @(posedge clk) begin
     if (reset) begin
       result_peak_valid <= 1'b0;
