@@ -120,15 +120,15 @@ build/%/route.odb: build/%/route.stamp
 # last markers, then routing of the touched nets.
 ECO_FILES = $(CLOCK_FILES) flow/$*/eco.tcl
 
-build/%/eco.stamp: build/%/route.odb flow/lib/eco.tcl flow/lib/reports.tcl flow/lib/scan.tcl \
-		$$(ECO_FILES) $(FLOW_LIB) $$(VIEWS_$$*) FORCE
+build/%/eco.stamp: build/%/route.odb flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/reports.tcl \
+		flow/lib/scan.tcl $$(ECO_FILES) $(FLOW_LIB) $$(VIEWS_$$*) FORCE
 	$(update_stamp)
 
 build/%/eco.odb: build/%/eco.stamp
 	$(call run_stage,eco,$(OPENROAD) flow/lib/eco.tcl)
 
 # FILL, FINAL DATABASE AND DEF
-build/%/final.stamp: build/%/eco.odb flow/lib/final.tcl flow/lib/reports.tcl \
+build/%/final.stamp: build/%/eco.odb flow/lib/final.tcl flow/lib/extract.tcl flow/lib/reports.tcl \
 		$$(CLOCK_FILES) $(FLOW_LIB) FORCE
 	$(update_stamp)
 
@@ -161,7 +161,7 @@ pictures: $(foreach level,$(LEVELS),runs/$(level)_final.png)
 # SLICE VIEWS
 # The abstract and one timing model a corner, each from the routed slice in a
 # session of its own, on parasitics extracted there.
-build/pca_slice/views.stamp: build/pca_slice/final.odb flow/lib/views.tcl \
+build/pca_slice/views.stamp: build/pca_slice/final.odb flow/lib/views.tcl flow/lib/extract.tcl \
 		constraints/pca_slice/views.sdc flow/pca_slice/setup.tcl $(FLOW_LIB) FORCE
 	$(update_stamp)
 

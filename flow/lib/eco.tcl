@@ -1,6 +1,7 @@
 source flow/lib/common.tcl
 source flow/lib/reports.tcl
 source flow/lib/scan.tcl
+source flow/lib/extract.tcl
 
 set ::clock_tree_built 1
 load_stage route
@@ -62,20 +63,22 @@ proc mend_hold {deficits} {
 }
 
 # PARASITICS
-# Extracted from the routed wires, for both corners.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# Extracted from the routed wires and read for each corner.
+extract_for_corners $out/eco_before.spef {slow fast}
 report_stage_timing eco_before
 
 # EDITS
-# Hold mending on the extracted parasitics, the router's last markers and the
-# level's own edits. With none of them the routed database stands unchanged.
+# Slew and capacitance repair and hold mending on the extracted parasitics, the
+# router's last markers and the level's own edits. With none of them the routed
+# database stands unchanged.
 set deficits [hold_deficits 0.0]
+set electrical [electrical_violations]
 set marker_nets [router_marker_nets $out/route_drc.rpt]
-puts "eco: [dict size $deficits] hold endpoints below 0 ps, [llength $marker_nets] nets with router markers"
+puts "eco: [dict size $deficits] hold endpoints below 0 ps, $electrical slew or capacitance violations,\
+  [llength $marker_nets] nets with router markers"
 # Extraction drops the router's patches from the block in memory, so an
 # unchanged database is passed on as a copy of the routed one.
-if {[dict size $deficits] == 0 && [llength $marker_nets] == 0 && ![eco_has_edits]} {
+if {[dict size $deficits] == 0 && $electrical == 0 && [llength $marker_nets] == 0 && ![eco_has_edits]} {
   file copy -force $out/route.odb $out/eco.odb
   puts "eco: no edit, the routed database stands"
   exit
@@ -85,6 +88,14 @@ if {[dict size $deficits] == 0 && [llength $marker_nets] == 0 && ![eco_has_edits
 set standing {}
 foreach inst [[block] getInsts] {
   dict set standing [$inst getName] [$inst getPlacementStatus]
+}
+# A port buffer that stands at its pin with its register far inside can see a
+# slew over the limit once the wire between them is routed (the slice's
+# output1919 read 338 ps against 320 ps in r07). repair_design buffers such
+# nets on the extracted wires, before the hold mending.
+if {$electrical > 0} {
+  repair_design
+  puts "eco: [electrical_violations] slew or capacitance violations after repair"
 }
 mend_hold [hold_deficits $eco_hold_margin_ps]
 eco_edits
@@ -129,6 +140,6 @@ puts "route: [detailed_route_num_drvs] violations after the ECO"
 global_connect
 check_supply_pins
 save_stage eco
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_for_corners $out/eco.spef {slow fast}
 report_cell_count eco
 report_stage_timing eco

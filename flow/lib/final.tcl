@@ -1,5 +1,6 @@
 source flow/lib/common.tcl
 source flow/lib/reports.tcl
+source flow/lib/extract.tcl
 
 set ::clock_tree_built 1
 load_stage eco
@@ -21,8 +22,7 @@ write_verilog $out/final.v
 write_verilog -include_pwr_gnd $out/final_pg.v
 
 # TIMING ON EXTRACTED PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_for_corners $out/final.spef {slow fast}
 report_cell_count final
 report_stage_timing final
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \

@@ -1,4 +1,5 @@
 source flow/lib/common.tcl
+source flow/lib/extract.tcl
 
 set view $::env(VIEW)
 file mkdir $out/views
@@ -22,6 +23,5 @@ foreach macro $memory_macros {
 }
 set ::clock_tree_built 1
 read_checked_sdc $views_sdc
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_for_corners $out/views_$view.spef {}
 write_timing_model -library_name ${design}_$view -cell_name $design $out/views/${design}_$view.lib
