@@ -25,7 +25,8 @@ under ``runs/``.
        in the same way.
      - high
      - The peak port runs on credits, with a buffer of 4 peaks per slice in the formatter. The output stream is a
-       register slice loaded straight from ``m_axis_tready``.
+       register slice loaded straight from ``m_axis_tready``, with one skid entry behind it, so that the port loads
+       only the output stage (runs/r06 missed the core clock by 73 ps where it also loaded the peak buffers).
      - ``backpressure`` (``m_axis_tready`` dropped in every cycle position of a peak transfer, every beat
        checked against the model)
    * - R2
