@@ -12,6 +12,12 @@ proc box_line {handle kind box units} {
 }
 
 box_line $handle die [$block getDieArea] $units
+# The strip across the north edge that the neighbour takes in the reduced outline
+source flow/lib/config.tcl
+set die [$block getDieArea]
+puts $handle [format "strip %.3f %.3f %.3f %.3f" [expr {double([$die xMin]) / $units}] \
+  [expr {double([$die yMax]) / $units - $outline_strip}] [expr {double([$die xMax]) / $units}] \
+  [expr {double([$die yMax]) / $units}]]
 # Fill and decap cells are left out, so that the logic stays visible.
 foreach inst [$block getInsts] {
   set class [[$inst getMaster] getType]

@@ -9,6 +9,7 @@ styles = {
     "tap": ("#b0b0b0", "#b0b0b0"),
     "macro": ("#e0a040", "#804000"),
     "pin": ("#d02020", "#d02020"),
+    "strip": ("#c04040", "#c04040"),
 }
 layout = pya.Layout()
 layout.dbu = 0.001
@@ -36,7 +37,8 @@ for kind, (fill, frame) in styles.items():
     properties.source_layer_index = layers[kind]
     properties.fill_color = int(fill[1:], 16)
     properties.frame_color = int(frame[1:], 16)
-    properties.dither_pattern = 0 if kind != "die" else 1
+    # The die is an outline, the north strip is cross-hatched and the rest is solid.
+    properties.dither_pattern = {"die": 2, "strip": 9}.get(kind, 0)
     view.insert_layer(view.end_layers(), properties)
 view.max_hier()
 view.zoom_fit()
