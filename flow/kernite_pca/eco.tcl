@@ -2,10 +2,60 @@
 set eco_hold_margin_ps 10
 
 # LEVEL EDITS
-# None at present.
-proc eco_has_edits {} {
-  return 0
+# Setup repair on the extracted wires, in functional mode. On r08's routed top
+# the extracted wires read up to 72 ps worse than the global-route estimate on
+# the formatter's beat multiplexer (send_cell to m_axis_tdata, -78.0 ps) and the
+# pruning unit's set history (-21.0 ps). scan_en is held at 0 meanwhile: its
+# one-period bound over 5,000 scan-enable pins is the flow's own, and sign-off
+# holds scan_en by case analysis in both modes. The hold buffers that the ECO
+# has just put at endpoints are kept (-skip_buffer_removal).
+proc functional_setup_misses {} {
+  set_case_analysis 0 [get_ports scan_en]
+  set misses [llength [find_timing_paths -path_delay max -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max 0.0]]
+  unset_case_analysis [get_ports scan_en]
+  return $misses
 }
 
+proc eco_has_edits {} {
+  set misses [functional_setup_misses]
+  puts "eco: $misses functional setup endpoints below 0 ps"
+  return [expr {$misses > 0}]
+}
+
+# The ECO holds every cell that stood before its edits in place; a cell that the
+# repair resized would then overlap its neighbour (DPL-0033 in the first run).
+# So the resized cells are legalized here, with the new ones, while every other
+# cell stays where it is.
 proc eco_edits {} {
+  set masters [dict create]
+  foreach inst [[block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -setup -skip_pin_swap -skip_buffer_removal -setup_margin 0
+  unset_case_analysis [get_ports scan_en]
+  puts "eco: [functional_setup_misses] functional setup endpoints below 0 ps after repair"
+
+  set held {}
+  set resized 0
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+      continue
+    }
+    if {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+      incr resized
+      continue
+    }
+    dict set held $name [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  foreach inst [[block] getInsts] {
+    if {[dict exists $held [$inst getName]]} {
+      $inst setPlacementStatus [dict get $held [$inst getName]]
+    }
+  }
+  puts "eco: $resized cells resized by the setup repair, legalized with the new cells"
 }
