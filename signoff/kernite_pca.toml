@@ -98,6 +98,24 @@ from = ["rst_core_n", "rst_bus_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each sampled by a two-stage synchronizer of its own clock"
 
+# In functional mode the scan inputs carry nothing: their setup is cut, so the scan chains into the
+# slices read as crossings from an asynchronous input. Inside each slice scan_en is 0 in this mode and no
+# scan flop captures its scan input.
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_slice_*.scan_in"]
+modes = ["func"]
+reason = "scan_en is 0 in functional mode, so the slices' scan flops take D and never capture scan_in (Kernite-PCA interface, Ports)"
+
+# Header bits 55:50 and 62:60 are ignored by the interface (Kernite-PCA interface, Input packets), and no
+# payload uses bits above 47, so synthesis removes their pin registers.
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tdata[50]", "s_axis_tdata[51]", "s_axis_tdata[52]", "s_axis_tdata[53]", "s_axis_tdata[54]",
+         "s_axis_tdata[55]", "s_axis_tdata[60]", "s_axis_tdata[61]", "s_axis_tdata[62]"]
+reason = "header bits 55:50 and 62:60 are ignored and no payload uses them (Kernite-PCA interface, Input packets)"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
