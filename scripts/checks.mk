@@ -131,11 +131,12 @@ FLAT_NETLIST = build/signoff/$(1)/layout/final.v
 else
 FLAT_NETLIST = $(CHECK_DIR)/flat/$(1).v
 endif
+# Sign-off names its extraction corners SS and FF where the flow says slow and fast.
 FLAT_SPEF = build/signoff/$(1)/parasitics/$(2).spef
 
 FLAT_TIMING = CORNER=$(1) MODE=$(2) SDC=$(strip $(3)) REPORT=$(strip $(4)) PARASITICS=$(FLAT_PARASITICS) \
 	SLICE_NETLIST=$(call FLAT_NETLIST,pca_slice) TOP_NETLIST=$(call FLAT_NETLIST,kernite_pca) \
-	SLICE_SPEF=$(call FLAT_SPEF,pca_slice,$(1)) TOP_SPEF=$(call FLAT_SPEF,kernite_pca,$(1)) \
+	SLICE_SPEF=$(call FLAT_SPEF,pca_slice,$(strip $(5))) TOP_SPEF=$(call FLAT_SPEF,kernite_pca,$(strip $(5))) \
 	sta -no_init -exit scripts/flat_timing.tcl
 
 flat-netlists:
@@ -148,10 +149,11 @@ endif
 check-flat-timing: flat-netlists
 	@mkdir -p $(CHECK_DIR)/flat
 	@failed=0; \
-	for corner in slow fast; do \
+	for pair in slow:SS fast:FF; do \
+		corner=$${pair%:*}; extraction=$${pair#*:}; \
 		for mode in func shift; do \
 			log=$(CHECK_DIR)/flat/$$corner-$$mode.log; \
-			$(call FLAT_TIMING,$$corner,$$mode,constraints/kernite_pca/$$mode.sdc,$(CHECK_DIR)/flat/$$corner-$$mode.rpt) \
+			$(call FLAT_TIMING,$$corner,$$mode,constraints/kernite_pca/$$mode.sdc,$(CHECK_DIR)/flat/$$corner-$$mode.rpt,$$extraction) \
 				> $$log 2>&1 || failed=1; \
 			grep -E "^(ok|FAIL|note) |^flat_timing: " $$log || tail -5 $$log; \
 		done; \
@@ -166,5 +168,5 @@ check-flat-timing-broken: flat-netlists
 	@if cmp -s constraints/kernite_pca/func.sdc $(CHECK_DIR)/flat_broken/func.sdc; then \
 		echo "check-flat-timing-broken: the core clock period was not found"; exit 1; fi
 	$(call expect_rejection,$(call FLAT_TIMING,slow,func,$(CHECK_DIR)/flat_broken/func.sdc,\
-		$(CHECK_DIR)/flat_broken/slow-func.rpt),$(CHECK_DIR)/flat_broken/slow-func.log,\
+		$(CHECK_DIR)/flat_broken/slow-func.rpt,SS),$(CHECK_DIR)/flat_broken/slow-func.log,\
 		^FAIL +slow func setup,check-flat-timing-broken,a core clock period of 700 ps)
