@@ -116,7 +116,8 @@ Second review
 
 A second reading of the plan against the requirements found the cases below. Each was worked through the design as it
 then stood, with a directed run or a timing check. R11 changed the interface and the top-level RTL, R12 and R14 held
-already, and R13 and R15 are settled by the sign-off set-up and the integration notes.
+already, R15 is settled by the sign-off set-up and the integration notes, and R13's drop analysis has run and
+fails at the top (runs/r08).
 
 .. list-table::
    :header-rows: 1
@@ -153,8 +154,9 @@ already, and R13 and R15 are settled by the sign-off set-up and the integration 
      - high
      - The top's drop analysis adds each slice's power from the slice's own sign-off run, drawn at its M6 pins, and the
        top is fed at its bump sites.
-     - planned: the static drop figure of the ``kernite_pca`` sign-off run (the slice's own run gives it 39.2 mW,
-       runs/r07)
+     - the static drop figure of the ``kernite_pca`` sign-off run (runs/r08): with each slice at the 39.17 mW of
+       its own run the top drops 2.95% on VDD and 3.22% on VSS against 1.8%, so the finding stands and the top's
+       grid is open (signoff/pending)
    * - R14
      - With the window length at 4, a configuration packet that follows the first symbol of window w+1 in the stream
        applies to w+1 or to w+2 depending on whether the output is stalled, so one input stream gives two results.
@@ -170,5 +172,5 @@ already, and R13 and R15 are settled by the sign-off set-up and the integration 
      - Port delays count from the mean clock arrival at the port registers, in the SDC and at sign-off. The
        integration notes give the insertion delay of each clock at each corner and the skew allowed to neighbouring
        registers.
-     - the slice's insertion delay at each corner in the integration notes (runs/r07); planned: the port budgets
-       and insertion delays of the ``kernite_pca`` sign-off run
+     - the insertion delays of the slice and of the block at each corner in the integration notes, and port skew
+       within 5% of the period at every port register of both levels, from their sign-off runs (runs/r08)

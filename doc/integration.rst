@@ -94,9 +94,9 @@ the Liberty views carry it. The skew allowed between our port registers and that
 =============== ================= ================= ================= =========================================
 Clock           SS                TT                FF                Measured on
 =============== ================= ================= ================= =========================================
-``clk_core``    273 ps            201 ps            161 ps            one slice from its clock pin (runs/r05)
-``clk_core``    not measured      not measured      not measured      the block, until the top is signed off
-``clk_bus``     not measured      not measured      not measured      the block, until the top is signed off
+``clk_core``    273 ps            201 ps            160 ps            one slice from its clock pin (runs/r08)
+``clk_core``    644 ps            491 ps            406 ps            the block from its pin (runs/r08, not signed off)
+``clk_bus``     341 ps            277 ps            241 ps            the block from its pin (runs/r08, not signed off)
 =============== ================= ================= ================= =========================================
 
 Resets

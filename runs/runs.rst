@@ -17,9 +17,12 @@ r05   pca_slice    sign-off     +13.1 ps         0              +7.5 ps 0       
 r07   pca_slice    sign-off     +12.1 ps         0              +7.0 ps 0       0          51.5% 29,437, 18,047 um2 (sign-off)
 r06   kernite_pca  global route -73.4 ps         -6,361 ps      -2.5 ps 0       -          69.9% 24,571, 115,260 um2
 r06   kernite_pca  routed       +107.7 ps        0              -32 ps  0       0 (router) 69.9% 24,571, 115,260 um2
+r08   pca_slice    sign-off     +13.9 ps         0              +6.6 ps 0       0          51.3% 28,910, 18,047 um2 (sign-off)
+r08   kernite_pca  global route -5.9 ps          -17.0 ps       -31 ps  0       -          70.1% 26,725, 115,260 um2
+r08   kernite_pca  sign-off     -119.8 ps        -1,965 ps      +2.6 ps 0       0          70.2% 27,394, 115,260 um2 (sign-off)
 ===== ============ ============ ================ ============== ======= ======= ========== ===== ===================================
 
 r04's top also misses ``clk_bus`` by 47.8 ps on one endpoint, and r06's by 116.7 ps on 270 (stage-2 registers out of
 their fence). r05's DRC count is the deck's markers in rules that stock blocks do not break; its router check found
 19,877 markers, all from patches lost before the database was written. r01 is the LANES sizing and r03 the function
-checks.
+checks. r06's routed figures came from an extraction that annotated the two corners inconsistently (r08).

@@ -6,46 +6,55 @@ to that hypothesis's sums. At the end of a coherent window each slice reports th
 the top keeps the best hypotheses and refills the rest from a candidate table. It is built in ASAP7 at 1.06 GHz as
 four hardened slices (`pca_slice`) under a top (`kernite_pca`).
 
-![pca_slice routed, run r07](runs/pca_slice_final.png)
+![kernite_pca routed, run r08](runs/kernite_pca_final.png)
 
-The design is **not signed off**. The slice (`pca_slice`) has been taken to GDS twice. Its second whole `signoff run`
-passes every group but `electrical`, where one port buffer's input is 18 ps over the slew limit (runs/r07). The top
-(`kernite_pca`) is routed with no router marker and, on the flow's own extraction, meets setup on both clocks but
-misses hold by 32 ps before its ECO (runs/r06); it has no GDS or sign-off run yet.
+The design is **not signed off**. The slice (`pca_slice`) is: built by make from commit f791e42, its whole `signoff
+run` says SIGNOFF PASS (runs/r08). The top (`kernite_pca`), built by make on that slice's views, has a routed
+database and GDS; its whole `signoff run` fails six groups (runs/r08), each listed in signoff/pending with its figure
+and cause: setup at SS (-119.8 ps in the formatter's beat multiplexer), slew on 85 long-net pins, two `clk_bus`
+clock pins, and the static IR drop with the slices' power (3.22% against 1.8%). The two others, an unlisted crossing
+and nine unread header bits, are mended in the sign-off configuration and pass when run again alone.
 
 ## Targets and results
 
 | Target | Specification | Measured | Commit, run |
 | --- | --- | --- | --- |
-| Core clock, SS | 943 ps | slice +12.1 ps setup at sign-off; top +107.7 ps routed (flow extraction, -73.4 ps at global route) | 3b1f3cc, runs/r07; 90b2251, runs/r06 |
-| Bus clock, SS | 1017.25 ps | top +322 ps routed (flow extraction); -116.7 ps at global route, stage-2 registers out of their fence (fixed in 6533011, not rerun) | runs/r06 |
-| Hold | 8 ps uncertainty, slow and fast | slice +7.0 ps at FF, both modes (sign-off); top -32.3 ps routed, before its ECO | runs/r07, r06 |
-| Throughput | 256 cycles a symbol | 256 (`workload`), 256 at a window length of 2 (`prune_stall`) | 90b2251, bench |
-| Slice size | about 26,000 cells | 25,403 synthesised, 29,437 placed and routed | runs/r07 |
-| Top size | about 12,000 cells | 20,316 synthesised, 24,571 at global route | runs/r06 |
+| Core clock, SS | 943 ps | slice +13.9 ps (sign-off); top -119.8 ps on 49 endpoints (sign-off, signoff/pending) | f791e42, runs/r08 |
+| Bus clock, SS | 1017.25 ps | top met (sign-off; flow +54.7 ps) | runs/r08 |
+| Hold | 8 ps uncertainty, slow and fast | slice +6.6 ps, top +2.6 ps (sign-off, both modes); flat timing fails hold on input-port paths (see runs/r08) | runs/r08 |
+| Throughput | 256 cycles a symbol | 256 (`workload`), 256 at a window length of 2 (`prune_stall`) | 5425610, bench |
+| Slice size | about 26,000 cells | 25,403 synthesised, 28,910 placed and routed | runs/r08 |
+| Top size | about 12,000 cells | 20,450 synthesised, 27,394 placed and routed | runs/r08 |
 | Macros | 8 a slice, 3 at the top (LANES = 4) | 6 a slice, 3 at the top (LANES = 3): 27 | runs/r01 |
-| SLVT share | at most 25% | slice 0.5%, top 1.5% | runs/r07, r06 |
-| Partition utilization | 51% at RTL freeze | 51.5% (sign-off), slice 120 x 150.39 um, top 526 x 219.126 um | runs/r07 |
-| Channels between slices | at most 12 um | 8.016 um, and 10.944 / 11.008 um to the west and east edges | runs/r06 |
-| Scan chains | at most 280 flops, one clock | slice 21 (266 max); shift simulation through every chain passes on the final slice | runs/r07 |
-| Function checks | bench, coverage, mutants | 12 runs pass, 100% lines and branches, mutants 30/30 and 18/20 control | 90b2251 |
-| DRC, LVS, IR drop | see the specification | slice: DRC and LVS pass, IR drop 0.18% against its 1.2% share; top not run | runs/r07 |
-| Slew, capacitance | Liberty and SDC limits | slice: one pin at 338 ps against 320 ps (signoff/pending) | runs/r07 |
+| SLVT share | at most 25% | slice 0.47%, top 0.55% | runs/r08 |
+| Partition utilization | 51% at RTL freeze | 51.26% (sign-off), slice 120 x 150.39 um, top 526 x 219.126 um | runs/r08 |
+| Channels between slices | at most 12 um | 8.016 um, and 10.944 / 11.008 um to the west and east edges | runs/r08 |
+| Scan chains | at most 280 flops, one clock | slice 21 (266 max), top 21 of its own; shift simulation through all 105 chains of the final top passes | runs/r08 |
+| Function checks | bench, coverage, mutants | 12 runs pass, coverage and mutants pass at both levels | runs/r08 |
+| DRC, LVS | see the specification | both levels pass | runs/r08 |
+| IR drop | slice 1.2%, top 1.8% | slice 0.178%; top 3.22% with each slice's 39.17 mW (signoff/pending) | runs/r08 |
+| Slew, capacitance | Liberty and SDC limits | slice: none over; top: 85 pins over 320 ps (signoff/pending) | runs/r08 |
+| Power | - | slice 39.17 mW, top 184.6 mW with four slices | runs/r08 |
 
 ## Closed and open
 
-Closed: the specifications, the reference model, the RTL of both levels with symbol numbers in data headers, the
-testbench (12 runs, all passing), the flow from synthesis to GDS with an ECO stage, the 51% slice outline, and the
-project's own checks (scan shift, four-state reset, SLVT share, utilization and channels, flat timing), each with a
-target that must see it fail on a broken copy.
+Closed: the specifications, the reference model, the RTL of both levels, the testbench (12 runs, all passing), the
+flow from synthesis to GDS with an ECO stage, the 51% slice outline, the slice's sign-off, and the project's own
+checks (scan shift, four-state reset, SLVT share, utilization and channels, flat timing), each with a target that
+must see it fail on a broken copy.
 
 Open (each is listed in signoff/pending or in the run records):
-- the slice's one slew miss at a port buffer, and its rebuild in the main build under make (r07 ran in a clean copy);
-- the top from its ECO on: hold, fill, GDS, the whole `signoff run`, flat timing (runs/r06);
-- the top's `m_axis_tready` fan-out (-73 ps at global route) and the bus stage-2 fence (fixed, not rerun) (runs/r06);
+- the top's setup miss in the formatter's beat multiplexer, its long-net slews, two bus clock pins and its IR drop
+  (signoff/pending, runs/r08);
+- flat timing across both levels fails hold on input-port paths by up to 99 ps, because the flat session takes its
+  port reference from a mean over all registers, the slices' included; the register paths across the slice edge
+  have not been separated from those (runs/r08);
+- the top's clock tree reaches its registers at 644 ps at SS and spreads them over 170 ps, which cost 2,698 hold
+  buffers at the tree stage (runs/r08);
+- one slice bank is clocked at 412 ps against a target of 256 ps (runs/r08);
 - LANES = 5 fails the bench (runs/r01), so design review R10 is shown for 3 and 4 only;
 - the locked planned sizes are twice the specification's estimates (signoff/pending);
-- the top is 69% over its cell estimate, mostly the pruning unit's set history and ranks.
+- the top is 70% over its cell estimate, mostly the pruning unit's set history and ranks.
 
 ## Documents
 
