@@ -30,8 +30,9 @@ Slice
 -----
 
 Synthesis, floorplan, power and placement were unchanged from r07 (their content stamps matched; the floorplan and
-global placement stages ran again on changed scripts and wrote the same databases), and so were the clock tree,
-global route and detailed route.
+global placement stages ran again on changed scripts and wrote the same databases). The clock tree, global route and
+detailed route ran again on changed scripts; the clock-tree and routed databases are byte for byte those of r07, the
+global-route database is not, and its figures are the same.
 
 ::
 
@@ -87,9 +88,10 @@ Top
 ---
 
 ``make final-kernite_pca`` from synthesis on the slice's views. Synthesis gives 20,450 cells (20,316 before the skid
-entry). The first ECO stopped in its legalization (DPL-0033): its setup repair had resized a cell that the ECO holds
-in place, which then overlapped its neighbour. The level's ECO script now legalizes the resized cells with the new
-ones, and the stage ran again.
+entry). The ECO ran three times. The first, which repaired slew and hold only, was stopped once its extraction read
+-78.0 ps of setup that it would not repair; the level's ECO script then gained a setup repair. The second stopped in
+its legalization (DPL-0033): the setup repair had resized a cell that the ECO holds in place, which then overlapped
+its neighbour. The script now legalizes the resized cells with the new ones, and the third run is the one below.
 
 ::
 
@@ -177,8 +179,16 @@ The setup figure equals sign-off's. The worst hold paths that the reports show r
 into the top's scan inputs at the slow corner, ``m_axis_tready`` into the output registers at the fast corner),
 which the level run passes: the SDC counts port delays from
 the mean clock arrival at the registers, and in the flat session that mean takes in the slices' 22,000 registers as
-well as the top's. The check's reference is therefore not the level's, and the register-to-register paths across
-the slice edge were not separated from these in this run. The check first failed on every session because it
+well as the top's. The check's reference is therefore not the level's for port paths.
+
+A separate query in the same flat sessions (functional mode, not a committed check) counted the hold misses whose
+startpoint is not a port: 47 at the slow corner (worst -49.0 ps) and 108 at the fast corner (worst -39.5 ps), the
+worst from a slice's ``peak_data`` register into ``top_peak_data`` of its spine stage. These cross the slice edge,
+and the level run, which times the slice by its Liberty view, reads +2.6 ps for them. Both clock paths are long (the
+slice's tree of about 270 ps behind the top's branch, the spine stage behind the top's delay chain), and flat timing
+derates each of them by 5% where the view carries one clock-to-output figure. This is the first real
+cross-hierarchy miss: the top's hold repair must see it, with a margin on the slice-facing registers or the views'
+arcs derated as flat timing does. The check first failed on every session because it
 looked for SPEF files named after the flow's corners (slow, fast) where sign-off writes SS and FF; it now maps them.
 
 .. image:: kernite_pca_final.png

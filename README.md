@@ -21,7 +21,7 @@ and nine unread header bits, are mended in the sign-off configuration and pass w
 | --- | --- | --- | --- |
 | Core clock, SS | 943 ps | slice +13.9 ps (sign-off); top -119.8 ps on 49 endpoints (sign-off, signoff/pending) | f791e42, runs/r08 |
 | Bus clock, SS | 1017.25 ps | top met (sign-off; flow +54.7 ps) | runs/r08 |
-| Hold | 8 ps uncertainty, slow and fast | slice +6.6 ps, top +2.6 ps (sign-off, both modes); flat timing fails hold on input-port paths (see runs/r08) | runs/r08 |
+| Hold | 8 ps uncertainty, slow and fast | slice +6.6 ps, top +2.6 ps (sign-off, both modes); flat: -49.0 ps from slice to spine stage, and input-port paths (runs/r08) | runs/r08 |
 | Throughput | 256 cycles a symbol | 256 (`workload`), 256 at a window length of 2 (`prune_stall`) | 5425610, bench |
 | Slice size | about 26,000 cells | 25,403 synthesised, 28,910 placed and routed | runs/r08 |
 | Top size | about 12,000 cells | 20,450 synthesised, 27,394 placed and routed | runs/r08 |
@@ -46,9 +46,10 @@ must see it fail on a broken copy.
 Open (each is listed in signoff/pending or in the run records):
 - the top's setup miss in the formatter's beat multiplexer, its long-net slews, two bus clock pins and its IR drop
   (signoff/pending, runs/r08);
-- flat timing across both levels fails hold on input-port paths by up to 99 ps, because the flat session takes its
-  port reference from a mean over all registers, the slices' included; the register paths across the slice edge
-  have not been separated from those (runs/r08);
+- flat timing across both levels fails hold where the level run passes: from the slices' peak registers into the
+  spine stages by up to 49 ps (47 endpoints at SS, 108 at FF), and on input-port paths by up to 99 ps, the latter
+  because the flat session takes its port reference from a mean over all registers, the slices' included
+  (runs/r08);
 - the top's clock tree reaches its registers at 644 ps at SS and spreads them over 170 ps, which cost 2,698 hold
   buffers at the tree stage (runs/r08);
 - one slice bank is clocked at 412 ps against a target of 256 ps (runs/r08);
