@@ -8,12 +8,14 @@ four hardened slices (`pca_slice`) under a top (`kernite_pca`).
 
 ![kernite_pca routed, run r08](runs/kernite_pca_final.png)
 
-The design is **not signed off**. The slice (`pca_slice`) is: built by make from commit f791e42, its whole `signoff
-run` says SIGNOFF PASS (runs/r08). The top (`kernite_pca`), built by make on that slice's views, has a routed
-database and GDS; its whole `signoff run` fails six groups (runs/r08), each listed in signoff/pending with its figure
-and cause: setup at SS (-119.8 ps in the formatter's beat multiplexer), slew on 85 long-net pins, two `clk_bus`
-clock pins, and the static IR drop with the slices' power (3.22% against 1.8%). The two others, an unlisted crossing
-and nine unread header bits, are mended in the sign-off configuration and pass when run again alone.
+The design is **not signed off**. The slice (`pca_slice`), built by make with the flow of commit f791e42, is: its
+whole `signoff run` says SIGNOFF PASS (runs/r08). The top (`kernite_pca`), built by make on that slice's views, has
+a routed database and GDS, and its whole `signoff run` fails six groups (runs/r08). Four stay open in
+signoff/pending with their figures and causes: setup at SS (-119.8 ps in the formatter's beat multiplexer), slew on
+85 long-net pins, two `clk_bus` clock pins, and the static IR drop with the slices' power (3.22% against 1.8%). The
+other two, an unlisted crossing and nine unread header bits, are mended in the sign-off configuration and pass when
+run again alone. Flat timing across both levels also finds hold misses at the slice edge that the level run does not
+see (up to -49 ps).
 
 ## Targets and results
 
