@@ -148,7 +148,7 @@ The misses::
   through one buffer and reads 211 ps of wire on the extracted layout, against -5.9 ps for the whole path at global
   route. The ECO's setup repair closed the path on nets that it had just made and that had no extracted wires yet,
   and the reroute opened it again (-78.0 ps before the ECO, -119.8 ps after). The fix is a registered head
-  selection in the formatter, a top RTL change, not made in this run.
+  selection in the formatter, a top RTL change made after this run (commit 36880b8) and not yet laid out.
 * Slew: long top-level nets route on M2 and M3 and read far slower extracted than estimated. The ECO mended 129 of
   143 before its reroute; the reroute made new ones. A second repair round or layer limits on long nets is open.
 * Clock slew: the ``clk_bus`` tree hangs ``fe_out[0]_reg`` and twelve leaf buffers on one branch net 113 um east of

@@ -46,8 +46,9 @@ checks (scan shift, four-state reset, SLVT share, utilization and channels, flat
 must see it fail on a broken copy.
 
 Open (each is listed in signoff/pending or in the run records):
-- the top's setup miss in the formatter's beat multiplexer, its long-net slews, two bus clock pins and its IR drop
-  (signoff/pending, runs/r08);
+- the top's setup miss in the formatter's beat multiplexer (the RTL fix, a registered head select, is in commit
+  36880b8 and passes the bench, coverage and mutants, but has not been laid out), its long-net slews, two bus
+  clock pins and its IR drop (signoff/pending, runs/r08);
 - flat timing across both levels fails hold where the level run passes: from the slices' peak registers into the
   spine stages by up to 49 ps (47 endpoints at SS, 108 at FF), and on input-port paths by up to 99 ps, the latter
   because the flat session takes its port reference from a mean over all registers, the slices' included
