@@ -155,8 +155,8 @@ The misses::
   its driver, along the fenced stage-2 column.
 * IR drop: this is design review R13, now measured. Each slice draws its own run's 39.17 mW through the top's M7 to
   M9 grid from the 50 um bump array. In sign-off's voltage map (ir/VDD.voltage.csv, worst node in each 50 um
-  square) the drop is 16.5 to 20.7 mV where each slice's current enters and about 3 to 9 mV everywhere else, so the
-  joins from the top's straps into the slices' M6 pins, rather than the mesh or the bumps, are the first to widen.
+  square) the drop is 16.5 to 20.7 mV at the node that stands for each slice and about 3 to 9 mV everywhere else,
+  so the path into each slice, more than the mesh or the bumps, is where to look first.
 
 All four are in signoff/pending with their figures.
 
