@@ -21,6 +21,7 @@ r08   pca_slice    sign-off     +13.9 ps         0              +6.6 ps 0       
 r08   kernite_pca  global route -5.9 ps          -17.0 ps       -31 ps  0       -          70.1% 26,725, 115,260 um2
 r08   kernite_pca  sign-off     -119.8 ps        -1,965 ps      +2.6 ps 0       0          70.2% 27,394, 115,260 um2 (sign-off)
 r09   kernite_pca  placement    +108.6 ps        0              -       -       -          69.6% 22,258, 115,260 um2
+r09   kernite_pca  global route -9.8 ps          -51.3 ps       -19 ps  0       -          70.0% 25,564, 115,260 um2
 ===== ============ ============ ================ ============== ======= ======= ========== ===== ===================================
 
 r04's top also misses ``clk_bus`` by 47.8 ps on one endpoint, and r06's by 116.7 ps on 270 (stage-2 registers out of
