@@ -266,29 +266,56 @@ check-floorplan-broken: build/pca_slice/broken.odb
 
 # FULL SIGN-OFF
 # Every level to GDS, the sign-off command on each level in both modes, then the
-# project's own checks. A verdict other than PASS is reported, and the target
+# project's own checks. A level's sign-off starts as soon as its own final
+# database and GDS exist, so the slice's runs beside the top's flow (make -j 2
+# inside the target). A verdict other than PASS is reported, and the target
 # fails at the end if any step failed.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_LEVEL_JOBS_pca_slice ?= 4
+SIGNOFF_LEVEL_JOBS_pca_slice_reduced ?= 4
 
-signoff: final-pca_slice views final-kernite_pca
+# signoff-run-LEVEL: the sign-off command on one build; its last line is the verdict.
+define signoff_level_rule
+.PHONY: signoff-run-$(1)
+signoff-run-$(1): $(2)
+	@signoff run signoff/$(1).toml -j $$(or $$(SIGNOFF_LEVEL_JOBS_$(1)),$$(SIGNOFF_JOBS)) \
+		> build/signoff_$(1).log 2>&1 || true
+	@echo "$(1): $$$$(tail -1 build/signoff_$(1).log)"
+endef
+$(eval $(call signoff_level_rule,pca_slice,final-pca_slice))
+$(eval $(call signoff_level_rule,kernite_pca,views final-kernite_pca))
+$(eval $(call signoff_level_rule,pca_slice_reduced,final-pca_slice_reduced))
+$(eval $(call signoff_level_rule,kernite_pca_reduced,views-reduced final-kernite_pca_reduced))
+
+# The verdicts of a list of builds: fails unless each log ends in SIGNOFF PASS.
+define signoff_verdicts
 	@status=0; \
-	for level in $(LEVELS); do \
-		signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) > build/signoff_$$level.log 2>&1; \
-		tail -1 build/signoff_$$level.log; \
-		tail -1 build/signoff_$$level.log | grep -q "^SIGNOFF PASS" || status=1; \
+	for level in $(1); do \
+		tail -1 build/signoff_$$level.log 2>/dev/null | grep -q "^SIGNOFF PASS" \
+			|| { echo "$$level: not signed off"; status=1; }; \
 	done; \
+	exit $$status
+endef
+
+signoff:
+	@$(MAKE) --no-print-directory -j 2 $(addprefix signoff-run-,$(LEVELS)); \
+	status=0; \
+	$(MAKE) --no-print-directory signoff-verdicts-base || status=1; \
 	$(MAKE) --no-print-directory checks checks-broken || status=1; \
 	exit $$status
 
+.PHONY: signoff-verdicts-base signoff-verdicts-reduced
+signoff-verdicts-base:
+	$(call signoff_verdicts,$(LEVELS))
+signoff-verdicts-reduced:
+	$(call signoff_verdicts,$(REDUCED_LEVELS))
+
 # The reduced outline of every level, from the base's signed-off builds, its
 # sign-off and the project's checks on it.
-signoff-reduced: final-pca_slice_reduced views-reduced final-kernite_pca_reduced
-	@status=0; \
-	for level in $(REDUCED_LEVELS); do \
-		signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) > build/signoff_$$level.log 2>&1; \
-		tail -1 build/signoff_$$level.log; \
-		tail -1 build/signoff_$$level.log | grep -q "^SIGNOFF PASS" || status=1; \
-	done; \
+signoff-reduced:
+	@$(MAKE) --no-print-directory -j 2 $(addprefix signoff-run-,$(REDUCED_LEVELS)); \
+	status=0; \
+	$(MAKE) --no-print-directory signoff-verdicts-reduced || status=1; \
 	$(MAKE) --no-print-directory checks OUTLINE=reduced || status=1; \
 	exit $$status
 
