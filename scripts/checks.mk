@@ -21,7 +21,7 @@ CHECK_TARGETS := check-scan-pca_slice check-scan-kernite_pca check-reset-unknown
 BROKEN_CHECK_TARGETS := check-scan-broken check-reset-unknowns-broken check-slvt-broken \
 	check-channels-broken check-flat-timing-broken
 
-.PHONY: checks checks-broken flat-netlists $(CHECK_TARGETS) $(BROKEN_CHECK_TARGETS)
+.PHONY: checks checks-broken flat-netlists report-clock-insertion $(CHECK_TARGETS) $(BROKEN_CHECK_TARGETS)
 
 checks: $(CHECK_TARGETS)
 checks-broken: $(BROKEN_CHECK_TARGETS)
@@ -169,6 +169,17 @@ check-flat-timing: flat-netlists
 		done; \
 	done; \
 	exit $$failed
+
+# Clock insertion of the flat block at every corner, for the integration notes
+report-clock-insertion:
+	@mkdir -p $(CHECK_DIR)/insertion
+	@for pair in slow:SS typical:TT fast:FF; do \
+		corner=$${pair%:*}; extraction=$${pair#*:}; \
+		log=$(CHECK_DIR)/insertion/$$corner.log; \
+		$(call FLAT_TIMING,$$corner,func,constraints/kernite_pca/func.sdc,$(CHECK_DIR)/insertion/$$corner.rpt,$$extraction) \
+			> $$log 2>&1; \
+		grep -E "insertion|port reference" $$log || { tail -5 $$log; exit 1; }; \
+	done
 
 # The core clock period is cut from 943 ps to 700 ps in a copy of the
 # functional SDC.

@@ -114,6 +114,37 @@ if {$with_parasitics} {
   read_top_sdc [need $sdc]
 }
 
+# CLOCK INSERTION
+# Late rising arrival of each clock at the clock pins of the top's registers,
+# the slices' registers and the memories, for the integration notes.
+if {$with_parasitics} {
+  foreach clock [get_clocks {clk_core clk_bus}] {
+    set groups [dict create top {} slices {} memories {}]
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival eq ""} {
+        continue
+      }
+      set master [get_property [get_cells -of_objects $pin] ref_name]
+      if {[string match fakeram* $master]} {
+        dict lappend groups memories $arrival
+      } elseif {[string match u_slice_* [get_full_name $pin]]} {
+        dict lappend groups slices $arrival
+      } else {
+        dict lappend groups top $arrival
+      }
+    }
+    dict for {group arrivals} $groups {
+      if {[llength $arrivals] == 0} {
+        continue
+      }
+      puts [format "note  %s insertion at %s %s: %d pins, min %.1f mean %.1f max %.1f ps" \
+        [get_name $clock] $corner $group [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] \
+        [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [tcl::mathfunc::max {*}$arrivals]]
+    }
+  }
+}
+
 # CHECKS
 set failures 0
 report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $report
