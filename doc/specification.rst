@@ -342,14 +342,18 @@ The slices stand at the north edge, so each slice loses the same strip. Both out
 ================================================= ==================================
 Item                                              Figure
 ================================================= ==================================
-strip, 2% of 220.14 um                            4.40 um, cut as 17 rows (4.59 um)
-keep-out at both levels (cut + 2 um)              6.59 um from the north edge
-reduced slice outline                             120 x 152.55 um (565 rows)
-reduced top outline                               528 x 215.55 um (2.45:1)
-slice utilization, base                           51.0%
-slice utilization, reduced                        52.5% (estimate)
-limit in the reduced outline                      56%, room for about 630 um2 of repair
+strip, 2% of 219.126 um                           4.383 um
+keep-out at both levels (strip + 2 um)            6.383 um from the north edge
+reduced slice outline                             120 x 146.007 um
+reduced top outline                               526 x 214.743 um
+slice core utilization, both outlines             51.3%
+limit in the reduced outline                      56%
 ================================================= ==================================
+
+The figures are those of the outlines at RTL freeze (see Sizes at RTL freeze). The plan's estimate of a 220.14 um
+top and a cut of 17 whole rows gave way to the strip rounded up to the 1 nm grid, because the reduced outline keeps
+the base's core and rows. Its utilization of the core therefore does not rise, and only the die around the core
+shrinks (runs/r11).
 
 No pin and no macro lies in the keep-out at either level, in the base outline too, so the reduced outline keeps every
 pin and macro in place. West, south and east pins keep their order and coordinates from the south-west origin. The
