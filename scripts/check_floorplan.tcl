@@ -300,31 +300,10 @@ if {$level eq "kernite_pca"} {
   expect {$unmatched == 0} "each fe_out pin at its fe_in pin's height ($unmatched differ)"
 }
 
-# PINS AND MACROS OF THE BASE
-# In the reduced outline every signal pin keeps the shapes that it has in the
-# base's final database, so its edge, order and coordinates from the south-west
-# origin, and every macro keeps its place.
-proc box_list {box} {
-  return [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-
-proc signal_pin_shapes {block} {
-  set shapes {}
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set boxes {}
-    foreach pin [$bterm getBPins] {
-      foreach box [$pin getBoxes] {
-        lappend boxes [box_list $box]
-      }
-    }
-    dict set shapes [$bterm getName] [lsort $boxes]
-  }
-  return $shapes
-}
-
+# MACROS AND DIE OF THE BASE
+# In the reduced outline every macro keeps its place in the base's final
+# database. Its pins are compared with the base's by the frozen pins check of
+# the reduced outline's sign-off configuration, not here.
 if {$outline eq "reduced"} {
   if {![file exists $base_database]} {
     puts "FAIL  base database $base_database is missing"
@@ -333,22 +312,6 @@ if {$outline eq "reduced"} {
     set base_db [odb::dbDatabase_create]
     odb::read_db $base_db $base_database
     set base_block [[$base_db getChip] getBlock]
-    set base_pins [signal_pin_shapes $base_block]
-    set pins [signal_pin_shapes $block]
-    set moved {}
-    dict for {name shapes} $base_pins {
-      if {![dict exists $pins $name] || [dict get $pins $name] ne $shapes} {
-        lappend moved $name
-      }
-    }
-    set extra 0
-    foreach name [dict keys $pins] {
-      if {![dict exists $base_pins $name]} {
-        incr extra
-      }
-    }
-    expect {[llength $moved] == 0 && $extra == 0} \
-      "[dict size $pins] pins, each where the base has it ([llength $moved] moved: [lrange $moved 0 4], $extra not in the base)"
     set macros_moved {}
     foreach base_inst [$base_block getInsts] {
       if {[[$base_inst getMaster] isBlock]} {
