@@ -1,4 +1,4 @@
-THREADS ?= 8
+THREADS ?= 12
 FLOW_HOME ?= /opt/orfs/flow
 export THREADS FLOW_HOME
 
