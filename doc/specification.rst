@@ -136,6 +136,13 @@ them out, and the pruning unit builds the set for window w + 2 from the set and 
 loaded into the shadow registers of the slice during window w + 1 and takes over at the start of window w + 2, so no
 window waits for the pruning. The first two windows after a reset or a new initial set run the configured initial set.
 
+The pruning unit has one selector for the four cells. For each cell it scans the old set in rank order and then builds
+the new set, one slot a cycle in each step, and the set is read from the hypothesis table at one slot every fourth
+cycle. The slices start a window about 200 cycles after the pruning unit sees it start. With 20 slots (``LANES`` = 5)
+four selections in turn and the last load take about 266 cycles, so above 16 slots the selector scans the next cell
+while it builds the current one. The last set then reaches its slice about 205 cycles after the start, and the tap
+FIFO covers the few cycles that the slice waits.
+
 The exact rules (ranking, the 8 x 8 candidate grid, the neighbour order and the refill) are in the interface
 specification, sections Hypothesis sets and pruning and Windows in stream order. Every place where two requests meet
 on one resource, with its outcome, is listed there under Where two requests meet.

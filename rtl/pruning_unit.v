@@ -164,6 +164,13 @@ module pruning_unit (
   endgenerate
 
   // SELECTION
+  // One selector serves the four cells. Above 16 slots, choosing them one after
+  // another and then loading the last set ends after the slices could start
+  // the window, so the selector scans the next cell while it builds the
+  // current one (SCAN AHEAD below). Otherwise engine_cell is the cell both
+  // scanned and built.
+  localparam SCAN_AHEAD = HYPS > 16;
+
   reg  [1:0]           engine_cell;
   wire [CELLS-1:0]     rank_ready;
   wire [SLOT_BITS-1:0] rank_head;
@@ -175,7 +182,16 @@ module pruning_unit (
   reg  [CELLS-1:0]     prune_pending;
   reg  [1:0]           chosen_cell;
 
-  wire [CELLS-1:0] prune_ready = prune_pending & (rank_ready | {CELLS{window_copy}});
+  wire [CELLS-1:0] prune_ready;
+
+  generate
+    if (SCAN_AHEAD) begin : gen_ready_ahead
+      assign prune_ready = prune_pending & ~gen_scan_ahead.scan_started & (rank_ready | {CELLS{window_copy}});
+    end else begin : gen_ready_in_turn
+      assign prune_ready = prune_pending & (rank_ready | {CELLS{window_copy}});
+    end
+  endgenerate
+
   wire             engine_start = ~selector_busy & (prune_ready != {CELLS{1'b0}});
 
   always @(*) begin
@@ -273,7 +289,14 @@ module pruning_unit (
   // SET STATUS PER CELL
   generate
     for (c = 0; c < CELLS; c = c + 1) begin : gen_status
-      wire selected_done = selector_done & (engine_cell == c);
+      wire selected_done;
+
+      if (SCAN_AHEAD) begin : gen_done_ahead
+        assign selected_done = selector_done & (gen_scan_ahead.built_cell == c);
+      end else begin : gen_done_in_turn
+        assign selected_done = selector_done & (engine_cell == c);
+      end
+
       wire load_last = load_issue[c] & (load_slot[SLOT_BITS*c +: SLOT_BITS] == LAST_SLOT);
 
       always @(posedge clk) begin
@@ -338,7 +361,14 @@ module pruning_unit (
     for (c = 0; c < CELLS; c = c + 1) begin : gen_history_cell
       for (k = 0; k < 3; k = k + 1) begin : gen_history
         wire entry_load = window_opened & restart[c] & (window_index == k);
-        wire entry_append = append_valid & (engine_cell == c) & (window_index == k);
+        wire entry_append;
+
+        if (SCAN_AHEAD) begin : gen_append_ahead
+          assign entry_append = append_valid & (gen_scan_ahead.built_cell == c) & (window_index == k);
+        end else begin : gen_append_in_turn
+          assign entry_append = append_valid & (engine_cell == c) & (window_index == k);
+        end
+
         wire entry_scan = old_advance & (engine_cell == c) & (old_index == k);
         wire entry_issue = load_issue[c] & (window_index == k);
         wire entry_send = result_peak_valid & (result_peak_cell == c) & (send_entry == k);
@@ -379,6 +409,32 @@ module pruning_unit (
   wire [5:0] send_next = history_next[6*(3*send_cell + send_entry) +: 6];
 
   assign send_candidate = result_peak_valid ? send_next : send_head;
+
+  // SCAN AHEAD
+  // The selector's scan stage takes a cell (engine_cell) while the build works
+  // on the one scanned before (built_cell). The stage empties in the cycle
+  // after its set enters the build, so the engine cell of that cycle is the
+  // one being built. A cell whose scan has started is not chosen again.
+  generate
+    if (SCAN_AHEAD) begin : gen_scan_ahead
+      reg [1:0]       built_cell;
+      reg [CELLS-1:0] scan_started;
+
+      always @(posedge clk) begin
+        if (~selector_busy) begin
+          built_cell <= engine_cell;
+        end
+      end
+
+      always @(posedge clk) begin
+        if (reset | window_opened) begin
+          scan_started <= {CELLS{1'b0}};
+        end else if (engine_start) begin
+          scan_started[chosen_cell] <= 1'b1;
+        end
+      end
+    end
+  endgenerate
 
   // SET-LOAD BEATS
   // Read data comes back two cycles after the request register. Beat 0 holds

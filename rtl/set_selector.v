@@ -36,6 +36,11 @@ module set_selector (
   localparam [2:0] STATE_NEIGHBOUR = 3'd5;
   localparam [2:0] STATE_REST      = 3'd6;
 
+  // Above 16 slots the scan of the next cell runs ahead of the build of the
+  // current one (SCAN AHEAD below), and the sections marked in turn apply only
+  // up to 16 slots.
+  localparam SCAN_AHEAD = HYPS > 16;
+
   integer index;
 
   // GRID NEIGHBOURS
@@ -95,9 +100,13 @@ module set_selector (
 
   wire full = fill == FULL;
 
-  assign busy = state != STATE_IDLE;
-  assign done = busy & full;
-  assign old_advance = state == STATE_SCAN;
+  generate
+    if (!SCAN_AHEAD) begin : gen_flags_in_turn
+      assign busy = state != STATE_IDLE;
+      assign done = busy & full;
+      assign old_advance = state == STATE_SCAN;
+    end
+  endgenerate
 
   // KEPT MEMBER LOOKUP
   wire [7:0] member_in_grid = in_grid(member_value);
@@ -182,48 +191,52 @@ module set_selector (
   end
 
   // SEQUENCE
-  always @(posedge clk) begin
-    if (reset) begin
-      state <= STATE_IDLE;
-    end else if (full & busy) begin
-      state <= STATE_IDLE;
-    end else begin
-      case (state)
-        STATE_IDLE: begin
-          if (start) begin
-            state <= STATE_SCAN;
-          end
+  generate
+    if (!SCAN_AHEAD) begin : gen_sequence_in_turn
+      always @(posedge clk) begin
+        if (reset) begin
+          state <= STATE_IDLE;
+        end else if (full & busy) begin
+          state <= STATE_IDLE;
+        end else begin
+          case (state)
+            STATE_IDLE: begin
+              if (start) begin
+                state <= STATE_SCAN;
+              end
+            end
+            STATE_SCAN: begin
+              if (scan_slot == LAST_SLOT) begin
+                state <= STATE_PREPARE;
+              end
+            end
+            STATE_PREPARE: begin
+              state <= STATE_KEEP;
+            end
+            STATE_KEEP: begin
+              if (keep_last) begin
+                state <= STATE_CHOOSE;
+              end
+            end
+            STATE_CHOOSE: begin
+              if (adding != {HYPS{1'b0}}) begin
+                state <= STATE_NEIGHBOUR;
+              end else begin
+                state <= STATE_REST;
+              end
+            end
+            STATE_NEIGHBOUR: begin
+              if (member_last & (members_left == {HYPS{1'b0}})) begin
+                state <= STATE_REST;
+              end
+            end
+            default: begin
+            end
+          endcase
         end
-        STATE_SCAN: begin
-          if (scan_slot == LAST_SLOT) begin
-            state <= STATE_PREPARE;
-          end
-        end
-        STATE_PREPARE: begin
-          state <= STATE_KEEP;
-        end
-        STATE_KEEP: begin
-          if (keep_last) begin
-            state <= STATE_CHOOSE;
-          end
-        end
-        STATE_CHOOSE: begin
-          if (adding != {HYPS{1'b0}}) begin
-            state <= STATE_NEIGHBOUR;
-          end else begin
-            state <= STATE_REST;
-          end
-        end
-        STATE_NEIGHBOUR: begin
-          if (member_last & (members_left == {HYPS{1'b0}})) begin
-            state <= STATE_REST;
-          end
-        end
-        default: begin
-        end
-      endcase
+      end
     end
-  end
+  endgenerate
 
   // COUNTERS
   always @(posedge clk) begin
@@ -246,13 +259,17 @@ module set_selector (
 
   // OLD SET IN RANK ORDER
   // Decoded write enables, one per slot, keep every part-select constant.
-  always @(posedge clk) begin
-    for (index = 0; index < HYPS; index = index + 1) begin
-      if ((state == STATE_SCAN) & (rank_taken == index[SLOT_BITS-1:0])) begin
-        ranked[6*index +: 6] <= old_candidate;
+  generate
+    if (!SCAN_AHEAD) begin : gen_ranked_in_turn
+      always @(posedge clk) begin
+        for (index = 0; index < HYPS; index = index + 1) begin
+          if ((state == STATE_SCAN) & (rank_taken == index[SLOT_BITS-1:0])) begin
+            ranked[6*index +: 6] <= old_candidate;
+          end
+        end
       end
     end
-  end
+  endgenerate
 
   always @(posedge clk) begin
     if (state == STATE_PREPARE) begin
@@ -263,15 +280,19 @@ module set_selector (
   end
 
   // EXCLUDED CANDIDATES
-  always @(posedge clk) begin
-    if (state == STATE_IDLE) begin
-      excluded <= 64'd0;
-    end else if (state == STATE_SCAN) begin
-      excluded[old_candidate] <= 1'b1;
-    end else if (state == STATE_KEEP) begin
-      excluded <= excluded | claimed;
+  generate
+    if (!SCAN_AHEAD) begin : gen_excluded_in_turn
+      always @(posedge clk) begin
+        if (state == STATE_IDLE) begin
+          excluded <= 64'd0;
+        end else if (state == STATE_SCAN) begin
+          excluded[old_candidate] <= 1'b1;
+        end else if (state == STATE_KEEP) begin
+          excluded <= excluded | claimed;
+        end
+      end
     end
-  end
+  endgenerate
 
   // NEIGHBOUR MASKS
   always @(posedge clk) begin
@@ -305,5 +326,126 @@ module set_selector (
       end
     end
   end
+
+  // SCAN AHEAD
+  // The next cell is scanned into registers of its own while the current one
+  // is built, and its build starts at STATE_PREPARE once the build is idle.
+  // A cell then takes HYPS + 4 cycles instead of 2 x HYPS + 4. Busy means that
+  // the scan stage is taken, and only the build steps through the states.
+  generate
+    if (SCAN_AHEAD) begin : gen_scan_ahead
+      reg                  scanning;
+      reg                  waiting;          // a scanned set waits for the build
+      reg [SLOT_BITS-1:0]  slot;
+      reg [6*HYPS-1:0]     scanned_ranked;
+      reg [63:0]           scanned_members;
+
+      wire                 building = state != STATE_IDLE;
+      wire                 take = waiting & ~building;
+      wire                 scan_last = scanning & (slot == LAST_SLOT);
+      wire [SLOT_BITS-1:0] slot_rank = copy ? slot : old_rank;
+
+      assign busy = scanning | waiting;
+      assign done = building & full;
+      assign old_advance = scanning;
+
+      // SCAN STAGE
+      always @(posedge clk) begin
+        if (reset) begin
+          scanning <= 1'b0;
+          waiting <= 1'b0;
+        end else begin
+          if (start) begin
+            scanning <= 1'b1;
+          end else if (scan_last) begin
+            scanning <= 1'b0;
+          end
+
+          if (scan_last) begin
+            waiting <= 1'b1;
+          end else if (take) begin
+            waiting <= 1'b0;
+          end
+        end
+      end
+
+      always @(posedge clk) begin
+        if (start) begin
+          slot <= {SLOT_BITS{1'b0}};
+        end else if (scanning) begin
+          slot <= slot + 1'b1;
+        end
+      end
+
+      always @(posedge clk) begin
+        for (index = 0; index < HYPS; index = index + 1) begin
+          if (scanning & (slot_rank == index[SLOT_BITS-1:0])) begin
+            scanned_ranked[6*index +: 6] <= old_candidate;
+          end
+        end
+      end
+
+      always @(posedge clk) begin
+        if (start) begin
+          scanned_members <= 64'd0;
+        end else if (scanning) begin
+          scanned_members[old_candidate] <= 1'b1;
+        end
+      end
+
+      // BUILD
+      always @(posedge clk) begin
+        if (reset) begin
+          state <= STATE_IDLE;
+        end else if (full & building) begin
+          state <= STATE_IDLE;
+        end else begin
+          case (state)
+            STATE_IDLE: begin
+              if (take) begin
+                state <= STATE_PREPARE;
+              end
+            end
+            STATE_PREPARE: begin
+              state <= STATE_KEEP;
+            end
+            STATE_KEEP: begin
+              if (keep_last) begin
+                state <= STATE_CHOOSE;
+              end
+            end
+            STATE_CHOOSE: begin
+              if (adding != {HYPS{1'b0}}) begin
+                state <= STATE_NEIGHBOUR;
+              end else begin
+                state <= STATE_REST;
+              end
+            end
+            STATE_NEIGHBOUR: begin
+              if (member_last & (members_left == {HYPS{1'b0}})) begin
+                state <= STATE_REST;
+              end
+            end
+            default: begin
+            end
+          endcase
+        end
+      end
+
+      always @(posedge clk) begin
+        if (take) begin
+          ranked <= scanned_ranked;
+        end
+      end
+
+      always @(posedge clk) begin
+        if (take) begin
+          excluded <= scanned_members;
+        end else if (state == STATE_KEEP) begin
+          excluded <= excluded | claimed;
+        end
+      end
+    end
+  endgenerate
 
 endmodule
