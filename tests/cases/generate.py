@@ -313,6 +313,15 @@ def random_set(rng, exclude=()):
     return rng.sample(pool, HYPS)
 
 
+def first_candidates(count):
+    """Candidates 0 to count-1 for a table that was written only in part after a reset.
+
+    Above 12 slots the neighbours of a pruned set reach past candidate 24, so the whole table is written then."""
+    if HYPS > 12:
+        return range(pca.CANDIDATES)
+    return range(count)
+
+
 # RUNS
 
 def run_workload():
@@ -388,7 +397,7 @@ def run_reset_min():
     # core alone at minimum length from a random state
     run.garbage(2500)
     run.core_reset(length=CORE_RESET_MIN)
-    run.fill_table(candidates=range(32))
+    run.fill_table(candidates=first_candidates(32))
     run.control(2, 3)
     run.symbols(6)
     run.drain()
@@ -406,7 +415,7 @@ def run_reset_min():
     # both together at minimum length
     run.garbage(1500)
     run.core_reset(length=CORE_RESET_MIN, bus_length=BUS_RESET_MIN, bus_delay=0)
-    run.fill_table(candidates=range(24))
+    run.fill_table(candidates=first_candidates(24))
     run.control(2, 2)
     run.symbols(6)
     run.drain()
@@ -415,7 +424,7 @@ def run_reset_min():
     run.garbage(1500)
     run.bus_reset(BUS_RESET_MIN, 0)
     run.core_reset(length=CORE_RESET_MIN, delay=2)
-    run.fill_table(candidates=range(24))
+    run.fill_table(candidates=first_candidates(24))
     run.control(2, 1)
     run.symbols(3)
     run.drain()
@@ -423,7 +432,7 @@ def run_reset_min():
     # core first, bus three cycles later, overlapping
     run.garbage(1200)
     run.core_reset(length=CORE_RESET_MIN, bus_length=BUS_RESET_MIN, bus_delay=3)
-    run.fill_table(candidates=range(24))
+    run.fill_table(candidates=first_candidates(24))
     run.control(2, 4)
     run.symbols(4)
 
@@ -435,7 +444,7 @@ def run_reset_min():
     # the three orders again, from other random states
     run.garbage(2100)
     run.core_reset(length=CORE_RESET_MIN, bus_length=BUS_RESET_MIN, bus_delay=1)
-    run.fill_table(candidates=range(24))
+    run.fill_table(candidates=first_candidates(24))
     run.control(2, 3)
     run.symbols(4)
     run.drain()
@@ -443,14 +452,14 @@ def run_reset_min():
     run.garbage(1700)
     run.bus_reset(BUS_RESET_MIN, 1)
     run.core_reset(length=CORE_RESET_MIN, delay=5)
-    run.fill_table(candidates=range(24))
+    run.fill_table(candidates=first_candidates(24))
     run.control(2, 2)
     run.symbols(4)
     run.drain()
 
     run.garbage(1300)
     run.core_reset(length=CORE_RESET_MIN, bus_length=BUS_RESET_MIN, bus_delay=6)
-    run.fill_table(candidates=range(24))
+    run.fill_table(candidates=first_candidates(24))
     run.control(2, 4)
     run.symbols(4)
     run.drain()
@@ -571,7 +580,7 @@ def run_malformed():
     run.data(3)
 
     # out-of-range control values, wrong lengths
-    for window_length, kept in ((0, 4), (1, 4), (257, 4), (511, 4), (2, 0), (2, 17), (2, 31)):
+    for window_length, kept in ((0, 4), (1, 4), (257, 4), (511, 4), (2, 0), (2, max(17, HYPS + 1)), (2, 31)):
         run.control(window_length, kept)
     run.beats(pca.control_packet(3, 1)[:1] + [(3 | (1 << 16), 0), (0x0, 1)])
     run.beats([(pca.header(pca.TYPE_CONTROL), 1)])
@@ -684,8 +693,8 @@ def run_windows():
     run.table(1, 5, 0, 0)
     run.control(2, 4)
     run.symbols(6)
-    run.initial(0, list(range(16)))
-    run.initial(1, list(range(16)))
+    run.initial(0, list(range(HYPS)))
+    run.initial(1, list(range(HYPS)))
     run.control(256, 2)
     run.symbol()
     run.control(2, 5)
@@ -709,7 +718,7 @@ def run_pruning():
         candidate = [0, 63, 31, 44][cell]
         truth[cell] = run.model.table[cell][candidate]
     run.initial(0, [7, 56] + random_set(rng, exclude=(0, 7, 56, 1, 8, 9))[:HYPS - 2])
-    run.initial(1, list(range(48, 64)))
+    run.initial(1, list(range(min(48, pca.CANDIDATES - HYPS), pca.CANDIDATES)))
     run.initial(2, random_set(rng))
     run.initial(3, random_set(rng))
 
@@ -729,9 +738,9 @@ def run_pruning():
 
     # equal metrics: identical entries in several slots, then all-zero taps
     for cell in range(4):
-        for candidate in range(16):
+        for candidate in range(max(16, HYPS)):
             run.table(cell, candidate, 0x2A0000 + (candidate % 2) * 0x010000, 0x000400)
-        run.initial(cell, list(range(16)))
+        run.initial(cell, list(range(HYPS)))
     run.control(2, 3)
     run.symbols(6)
     run.symbols(4, mode=TAPS_CONSTANT, constant=0)
