@@ -239,23 +239,27 @@ module set_selector (
   endgenerate
 
   // COUNTERS
-  always @(posedge clk) begin
-    if (state == STATE_IDLE) begin
-      scan_slot <= {SLOT_BITS{1'b0}};
-      rank_index <= {COUNT_BITS{1'b0}};
-      fill <= {COUNT_BITS{1'b0}};
-    end else begin
-      if (state == STATE_SCAN) begin
-        scan_slot <= scan_slot + 1'b1;
-      end
-      if ((state == STATE_KEEP) | (state == STATE_REST)) begin
-        rank_index <= next_rank;
-      end
-      if (append_valid) begin
-        fill <= fill + 1'b1;
+  generate
+    if (!SCAN_AHEAD) begin : gen_counters_in_turn
+      always @(posedge clk) begin
+        if (state == STATE_IDLE) begin
+          scan_slot <= {SLOT_BITS{1'b0}};
+          rank_index <= {COUNT_BITS{1'b0}};
+          fill <= {COUNT_BITS{1'b0}};
+        end else begin
+          if (state == STATE_SCAN) begin
+            scan_slot <= scan_slot + 1'b1;
+          end
+          if ((state == STATE_KEEP) | (state == STATE_REST)) begin
+            rank_index <= next_rank;
+          end
+          if (append_valid) begin
+            fill <= fill + 1'b1;
+          end
+        end
       end
     end
-  end
+  endgenerate
 
   // OLD SET IN RANK ORDER
   // Decoded write enables, one per slot, keep every part-select constant.
@@ -394,6 +398,20 @@ module set_selector (
       end
 
       // BUILD
+      always @(posedge clk) begin
+        if (state == STATE_IDLE) begin
+          rank_index <= {COUNT_BITS{1'b0}};
+          fill <= {COUNT_BITS{1'b0}};
+        end else begin
+          if ((state == STATE_KEEP) | (state == STATE_REST)) begin
+            rank_index <= next_rank;
+          end
+          if (append_valid) begin
+            fill <= fill + 1'b1;
+          end
+        end
+      end
+
       always @(posedge clk) begin
         if (reset) begin
           state <= STATE_IDLE;
