@@ -108,8 +108,8 @@ under ``runs/``.
        starts its next last symbol, so the block hangs. At 3 the results go to the wrong hypotheses.
      - medium
      - ``LANES`` is defined once in ``rtl/kernite_pca_config.vh``, which both levels read.
-     - a testbench pass at ``LANES`` = 3 and 4 (runs/r01). At 5 the bench fails (``reset_framing``, and 266 cycles
-       a symbol), which is open.
+     - a testbench pass at ``LANES`` = 3 and 4 (runs/r01), and at 5 once the pruning unit scans one cell while it
+       builds the previous one (every run at 256 cycles a symbol, runs/r13)
 
 Second review
 -------------

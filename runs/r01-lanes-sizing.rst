@@ -30,6 +30,5 @@ top (clk_core)     4,607   18       256
 top bus (clk_bus)  580     3        194
 ================== ======= ======== ==================
 
-Open: LANES = 5 fails the bench. The sustained rate drops to 266 cycles a symbol, likely because the set loads of
-20 slots for four cells outlast a symbol, and ``reset_framing`` shows result mismatches. Neither was traced.
-Design review R10 is covered for 3 and 4 only.
+LANES = 5 failed the bench here. The trace and the fix are in r13: the ``reset_framing`` mismatches came from test
+vectors generated for 12 slots, and the rate of 266 cycles a symbol from the pruning unit's one selector.
