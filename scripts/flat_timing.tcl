@@ -35,7 +35,7 @@ foreach macro {fakeram_256x64 fakeram7_256x32} {
 read_verilog [need $::env(SLICE_NETLIST)]
 read_verilog [need $::env(TOP_NETLIST)]
 link_design kernite_pca
-set slices [get_cells -quiet u_slice_*]
+set slices [get_cells -quiet -filter "ref_name == pca_slice" u_slice_*]
 if {[llength $slices] != 4} {
   fail "[llength $slices] slice instances in the top netlist"
 }
