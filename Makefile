@@ -31,7 +31,7 @@ OPENROAD := openroad -no_init -threads $(THREADS) -exit
 .SECONDEXPANSION:
 .PHONY: FORCE ci ci-flow check-floorplan check-floorplan-broken bumps signoff pictures \
 	$(foreach level,$(LEVELS) $(REDUCED_LEVELS),synth-$(level) floorplan-$(level) power-$(level) \
-	global-place-$(level) place-$(level) cts-$(level) groute-$(level) route-$(level) eco-$(level) eco-repair-$(level) final-$(level) \
+	global-place-$(level) place-$(level) cts-$(level) groute-$(level) route-$(level) eco-$(level) final-$(level) \
 	early-$(level) check-floorplan-$(level)) views views-reduced handoff handoff-reduced signoff-reduced
 
 # CONTENT STAMPS
@@ -147,20 +147,8 @@ build/%/eco.stamp: build/%/route.odb flow/lib/eco.tcl flow/lib/extract.tcl flow/
 build/%/eco.odb: build/%/eco.stamp
 	$(call run_stage,eco,$(OPENROAD) flow/lib/eco.tcl)
 
-# REPAIR ON THE ROUTED DATABASE
-# Pins still over their slew limit on the ECO's routed wires get buffers, and
-# only their nets are routed again. The wires are extracted in a session of
-# their own, because extraction leaves them unreadable to the router.
-build/%/eco_repair.stamp: build/%/eco.odb flow/lib/eco_repair.tcl flow/lib/extract_stage.tcl \
-		flow/lib/extract.tcl flow/lib/reports.tcl $$(CLOCK_FILES) $(FLOW_LIB) $$(VIEWS_$$*) FORCE
-	$(update_stamp)
-
-build/%/eco_repair.odb: build/%/eco_repair.stamp
-	$(call run_stage,eco_extract,STAGE=eco $(OPENROAD) flow/lib/extract_stage.tcl)
-	$(call run_stage,eco_repair,$(OPENROAD) flow/lib/eco_repair.tcl)
-
 # FILL, FINAL DATABASE AND DEF
-build/%/final.stamp: build/%/eco_repair.odb flow/lib/final.tcl flow/lib/extract.tcl flow/lib/reports.tcl \
+build/%/final.stamp: build/%/eco.odb flow/lib/final.tcl flow/lib/extract.tcl flow/lib/reports.tcl \
 		$$(CLOCK_FILES) $(FLOW_LIB) FORCE
 	$(update_stamp)
 
@@ -240,7 +228,6 @@ $(foreach level,$(STAGE_LEVELS),$(eval cts-$(level): build/$(level)/cts.odb))
 $(foreach level,$(STAGE_LEVELS),$(eval groute-$(level): build/$(level)/groute.odb))
 $(foreach level,$(STAGE_LEVELS),$(eval route-$(level): build/$(level)/route.odb))
 $(foreach level,$(STAGE_LEVELS),$(eval eco-$(level): build/$(level)/eco.odb))
-$(foreach level,$(STAGE_LEVELS),$(eval eco-repair-$(level): build/$(level)/eco_repair.odb))
 $(foreach level,$(STAGE_LEVELS),$(eval final-$(level): build/$(level)/final.odb build/$(level)/final.gds))
 
 # EARLY SIGN-OFF

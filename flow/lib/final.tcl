@@ -3,7 +3,7 @@ source flow/lib/reports.tcl
 source flow/lib/extract.tcl
 
 set ::clock_tree_built 1
-load_stage eco_repair
+load_stage eco
 source flow/$level/clock.tcl
 
 # FILL
