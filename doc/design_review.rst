@@ -100,8 +100,8 @@ under ``runs/``.
        them, so shift hold fails at the fast corner.
      - medium
      - The flow SDC leaves ``scan_en`` and ``test_mode`` free. Only the sign-off SDCs set them, by mode.
-     - the first full sign-off of ``pca_slice`` (runs/r05): ``shift`` hold at the fast corner +7.5 ps; the top's
-       sign-off has not run yet
+     - the first full sign-off of ``pca_slice`` (runs/r05): ``shift`` hold at the fast corner +7.5 ps, and the
+       sign-off of ``kernite_pca`` in runs/r12: hold +6.0 ps at the fast corner in both modes
    * - R10
      - ``LANES`` was a local parameter of ``pca_slice`` that the top may not override, while the pruning unit,
        formatter and set loader size from it. At 5 the top takes 16 of 20 peaks, four stay in the slice and it never
@@ -116,8 +116,8 @@ Second review
 
 A second reading of the plan against the requirements found the cases below. Each was worked through the design as it
 then stood, with a directed run or a timing check. R11 changed the interface and the top-level RTL, R12 and R14 held
-already, R15 is settled by the sign-off set-up and the integration notes, and R13's drop analysis has run and
-fails at the top (runs/r08).
+already, R15 is settled by the sign-off set-up and the integration notes, and R13's drop analysis passes at the top
+(runs/r12).
 
 .. list-table::
    :header-rows: 1
@@ -154,9 +154,8 @@ fails at the top (runs/r08).
      - high
      - The top's drop analysis adds each slice's power from the slice's own sign-off run, drawn at its M6 pins, and the
        top is fed at its bump sites.
-     - the static drop figure of the ``kernite_pca`` sign-off run (runs/r08): with each slice at the 39.17 mW of
-       its own run the top drops 2.95% on VDD and 3.22% on VSS against 1.8%, so the finding stands and the top's
-       grid is open (signoff/pending)
+     - the static drop figure of the ``kernite_pca`` sign-off run: with each slice at the 39.08 mW of its own run
+       the top drops 1.19% against 1.8% (runs/r12; r08's grid dropped 3.22%)
    * - R14
      - With the window length at 4, a configuration packet that follows the first symbol of window w+1 in the stream
        applies to w+1 or to w+2 depending on whether the output is stalled, so one input stream gives two results.
@@ -173,4 +172,4 @@ fails at the top (runs/r08).
        integration notes give the insertion delay of each clock at each corner and the skew allowed to neighbouring
        registers.
      - the insertion delays of the slice and of the block at each corner in the integration notes, and port skew
-       within 5% of the period at every port register of both levels, from their sign-off runs (runs/r08)
+       within 5% of the period at every port register of both levels, from their sign-off runs (runs/r12)

@@ -93,13 +93,18 @@ Port budgets count from the mean arrival of each clock at our port registers, in
 must time its side from the same point. That mean arrival is the insertion delay of the clock at each corner, and
 the Liberty views carry it. The skew allowed between our port registers and that mean is 5% of the period or 30 ps.
 
-=============== ================= ================= ================= =========================================
+=============== ================= ================= ================= ================================================
 Clock           SS                TT                FF                Measured on
-=============== ================= ================= ================= =========================================
-``clk_core``    273 ps            201 ps            160 ps            one slice from its clock pin (runs/r08)
-``clk_core``    644 ps            491 ps            406 ps            the block from its pin (runs/r08, not signed off)
-``clk_bus``     341 ps            277 ps            241 ps            the block from its pin (runs/r08, not signed off)
-=============== ================= ================= ================= =========================================
+=============== ================= ================= ================= ================================================
+``clk_core``    275 ps            203 ps            162 ps            one slice, from its clock pin (runs/r12)
+``clk_core``    429 ps            321 ps            261 ps            the block's port registers, from its pin (r12)
+``clk_bus``     322 ps            249 ps            208 ps            the block's port registers, from its pin (r12)
+=============== ================= ================= ================= ================================================
+
+The figures are the sign-off command's mean clock arrival at the port registers, which is also the port reference.
+Inside the block the registers of the top see ``clk_core`` at 404 to 535 ps at SS (247 to 342 ps at FF), and those
+of the slices at 371 to 643 ps (223 to 405 ps at FF), by flat timing of both netlists in r12. A neighbouring block
+that times to our ports needs only the port reference and the skew allowance above.
 
 Resets
 ------

@@ -27,9 +27,14 @@ r10   kernite_pca  global route -0.3 ps          -0.5 ps        -12 ps  0       
 r10   kernite_pca  routed       +28.5 ps         0              -2.0 ps 0       0 (router) 70.0% 25,798, 115,260 um2 (flow extraction)
 r11   pca_slice    sign-off     +15.3 ps         0              +5.9 ps 0       0          51.3% 28,912, 17,521 um2 (reduced)
 r11   kernite_pca  placement    +5.6 ps          0              -       -       -          68.0% 23,353, 112,955 um2 (reduced)
+r12   pca_slice    sign-off     +11.0 ps         0              +6.4 ps 0       0          50.9% 27,983, 18,047 um2 (sign-off)
+r12   kernite_pca  global route +31.9 ps         0              -23 ps  0       -          70.0% 25,551, 115,260 um2
+r12   kernite_pca  sign-off     +52.8 ps         0              +6.0 ps 0       0          70.0% 25,715, 115,260 um2 (sign-off)
+r12   pca_slice    sign-off     +11.0 ps         0              +6.4 ps 0       0          50.9% 27,983, 17,521 um2 (reduced)
 ===== ============ ============ ================ ============== ======= ======= ========== ===== ===================================
 
 r04's top also misses ``clk_bus`` by 47.8 ps on one endpoint, and r06's by 116.7 ps on 270 (stage-2 registers out of
 their fence). r05's DRC count is the deck's markers in rules that stock blocks do not break; its router check found
-19,877 markers, all from patches lost before the database was written. r01 is the LANES sizing and r03 the function
-checks. r06's routed figures came from an extraction that annotated the two corners inconsistently (r08).
+19,877 markers, all from patches lost before the database was written. r01 is the LANES sizing, r03 the function
+checks and r13 the LANES 5 rate. r06's routed figures came from an extraction that annotated the two corners
+inconsistently (r08). r12's top fails sign-off only in ``electrical`` (47 pins over their slew limit).

@@ -52,6 +52,11 @@ foreach slice $slices {
 # own run never sees, so the SDC is read with the mean over the top's registers
 # alone, memories left out, as at the top level. The SDC file is not changed; a
 # copy for this session names the procedure below in place of at_mean_arrival.
+# A register that case analysis cuts from its clock has an infinite arrival.
+proc finite_arrival {value} {
+  return [expr {[string is double -strict $value] && abs($value) < 1e6}]
+}
+
 proc top_port_reference {clock} {
   set arrivals {}
   foreach pin [all_registers -clock $clock -clock_pins] {
@@ -62,7 +67,7 @@ proc top_port_reference {clock} {
     }
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
-    if {$early eq "" || $late eq ""} {
+    if {![finite_arrival $early] || ![finite_arrival $late]} {
       continue
     }
     lappend arrivals [list $pin [expr {($early + $late) / 2}]]
@@ -122,7 +127,7 @@ if {$with_parasitics} {
     set groups [dict create top {} slices {} memories {}]
     foreach pin [all_registers -clock $clock -clock_pins] {
       set arrival [get_property $pin arrival_max_rise]
-      if {$arrival eq ""} {
+      if {![finite_arrival $arrival]} {
         continue
       }
       set master [get_property [get_cells -of_objects $pin] ref_name]
