@@ -61,6 +61,25 @@ DRC, LVS                 pass                     pass
 power                    184.6 mW                 183.2 mW
 ======================== ======================== ========================
 
+Its verdict was::
+
+    SIGNOFF FAIL kernite_pca (not signed off): 23 passed; failed: ir, slack, clocks, levels, record; open: electrical
+
+``ir``, ``slack`` and ``clocks`` failed only because their pending rows matched nothing, and the rows were removed.
+``levels`` failed because the slice's sign-off had run before the clone took the RTL of 2781f59, and ``record``
+because runs/signoff.csv still held r08's figures of the top.
+
+Both levels were then signed off again with ``--record`` at commit 02c8a90, side by side::
+
+    SIGNOFF PASS pca_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL kernite_pca (not signed off): 26 passed; failed: levels; open: electrical; not applicable: lock,
+    frozen, antenna, rebuilt, faults, record
+
+The top's ``levels`` said that no run of the slice's own had judged the slice's GDS. The slice's GDS had been
+written again at 19:12 (the ``eco_repair`` attempt below reran the slice's ``final``), and both runs started
+together, so the top read the slice's folder while the slice's run had emptied it. A top run after the slice's
+finished run is the check that is still owed.
+
 The 47 pins are on two-pin nets of 123 to 137 um, each driven by a ``BUFx2`` that the ECO's ``repair_design`` had put
 in the middle of a 260 um net. That repair runs on extracted parasitics, where the nets that it creates have no wire,
 so it saw no slew on them. The flow's own extraction of the ECO's database reads the same 47 pins, with the same
@@ -90,6 +109,10 @@ a late leaf net of the top's tree (its registers reach 643 ps at SS against a po
 the scan enable is held at 0, so the miss cannot corrupt a captured value, but the check fails and is listed as open.
 The hold from the slices' peak registers into the spine stages, which failed by up to 49 ps in r08, no longer shows.
 The clock insertion that the flat sessions note is given in the integration notes.
+
+``make checks-broken`` then passed: each check rejected its broken copy (a cut chain link, the reset of
+``m_axis_tvalid`` removed, two fifths of the cells swapped to SLVT, a slice moved 10 um east, a core clock period of
+700 ps).
 
 Slew repair on the routed top
 -----------------------------
