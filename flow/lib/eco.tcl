@@ -93,9 +93,15 @@ foreach inst [[block] getInsts] {
 # slew over the limit once the wire between them is routed (the slice's
 # output1919 read 338 ps against 320 ps in r07). repair_design buffers such
 # nets on the extracted wires, before the hold mending.
+# A level whose long nets run round hardened blocks repairs them in its own way
+# (eco_electrical_repair in its ECO file).
 if {$electrical > 0} {
-  repair_design
-  puts "eco: [electrical_violations] slew or capacitance violations after repair"
+  if {[info procs eco_electrical_repair] ne ""} {
+    eco_electrical_repair
+  } else {
+    repair_design
+    puts "eco: [electrical_violations] slew or capacitance violations after repair"
+  }
 }
 mend_hold [hold_deficits $eco_hold_margin_ps]
 eco_edits
