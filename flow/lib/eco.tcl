@@ -95,13 +95,11 @@ foreach inst [[block] getInsts] {
 # nets on the extracted wires, before the hold mending.
 # A level whose long nets run round hardened blocks repairs them in its own way
 # (eco_electrical_repair in its ECO file).
-if {$electrical > 0} {
-  if {[info procs eco_electrical_repair] ne ""} {
-    eco_electrical_repair
-  } else {
-    repair_design
-    puts "eco: [electrical_violations] slew or capacitance violations after repair"
-  }
+if {[info procs eco_electrical_repair] ne ""} {
+  eco_electrical_repair
+} elseif {$electrical > 0} {
+  repair_design
+  puts "eco: [electrical_violations] slew or capacitance violations after repair"
 }
 mend_hold [hold_deficits $eco_hold_margin_ps]
 eco_edits
