@@ -18,9 +18,47 @@ proc functional_setup_misses {} {
 }
 
 proc eco_has_edits {} {
+  global block_pin_slew_limit_ps
   set misses [functional_setup_misses]
-  puts "eco: $misses functional setup endpoints below 0 ps"
-  return [expr {$misses > 0}]
+  set block_pins [llength [block_pins_over_slew $block_pin_slew_limit_ps]]
+  puts "eco: $misses functional setup endpoints below 0 ps, $block_pins block input pins over $block_pin_slew_limit_ps ps"
+  return [expr {$misses + $block_pins > 0}]
+}
+
+# SLEW REPAIR
+# The slices stand flush with the north edge, and the top has no east-west layer
+# above them (M2, M4 and M6 belong to the slices, M7 runs north-south). A net
+# from the scan and control pins on the west edge therefore runs along the
+# slices' north margin or round through the spine: r12's scan_in[103] reached
+# u_slice_3 over 670 um of M2 and M3. repair_design places its buffers on a
+# straight line across the slices, so they were legalized into the channels,
+# and its BUFx2 drove 130 um on either side (589 ps against 320 ps at SS in
+# r12). Each load pin over its limit gets buffers along its routed wire instead.
+# The slices' input pins are held to the cells' 320 ps, since their timing views
+# carry no limit (r12 read 1,719 ps at u_slice_3/scan_in[19]).
+source flow/lib/route_buffers.tcl
+set block_pin_slew_limit_ps 320
+set route_buffer_cell BUFx12f_ASAP7_75t_L
+set route_buffer_spacing_um 60
+set route_buffer_longest_um 140
+
+proc eco_electrical_repair {} {
+  global out block_pin_slew_limit_ps route_buffer_cell route_buffer_spacing_um route_buffer_longest_um
+  set pins [concat [slew_violating_loads $out/eco_slew_before.txt] \
+    [block_pins_over_slew $block_pin_slew_limit_ps]]
+  set pins [lsort -unique -command compare_pin_names $pins]
+  set obstacles [placement_obstacles [dbu 1.0]]
+  set ::route_buffer_count 0
+  set added 0
+  foreach pin $pins {
+    incr added [llength [buffer_load_along_route $pin $route_buffer_cell $route_buffer_spacing_um \
+      $route_buffer_longest_um 10 $obstacles eco_slew]]
+  }
+  puts "eco: [llength $pins] load pins over their slew limit given $added buffers along their routed wires"
+}
+
+proc compare_pin_names {a b} {
+  return [string compare [get_full_name $a] [get_full_name $b]]
 }
 
 # The ECO holds every cell that stood before its edits in place; a cell that the
