@@ -144,9 +144,11 @@ endif
 # Sign-off names its extraction corners SS and FF where the flow says slow and fast.
 FLAT_SPEF = build/signoff/$(call outline_build,$(1))/parasitics/$(2).spef
 
+# A sixth argument names a slice SPEF in place of the sign-off one.
 FLAT_TIMING = CORNER=$(1) MODE=$(2) SDC=$(strip $(3)) REPORT=$(strip $(4)) PARASITICS=$(FLAT_PARASITICS) \
 	SLICE_NETLIST=$(call FLAT_NETLIST,pca_slice) TOP_NETLIST=$(call FLAT_NETLIST,kernite_pca) \
-	SLICE_SPEF=$(call FLAT_SPEF,pca_slice,$(strip $(5))) TOP_SPEF=$(call FLAT_SPEF,kernite_pca,$(strip $(5))) \
+	SLICE_SPEF=$(or $(strip $(6)),$(call FLAT_SPEF,pca_slice,$(strip $(5)))) \
+	TOP_SPEF=$(call FLAT_SPEF,kernite_pca,$(strip $(5))) \
 	sta -no_init -exit scripts/flat_timing.tcl
 
 flat-netlists:
@@ -182,7 +184,9 @@ report-clock-insertion:
 	done
 
 # The core clock period is cut from 943 ps to 700 ps in a copy of the
-# functional SDC.
+# functional SDC. With sign-off parasitics, a copy of the slice SPEF also
+# loses the net of its scan_in[19] port, which leaves that slice pin without
+# stitched parasitics in every instance.
 check-flat-timing-broken: flat-netlists
 	@mkdir -p $(CHECK_DIR)/flat_broken
 	@sed 's/-period 943 /-period 700 /' constraints/kernite_pca/func.sdc > $(CHECK_DIR)/flat_broken/func.sdc
@@ -191,3 +195,15 @@ check-flat-timing-broken: flat-netlists
 	$(call expect_rejection,$(call FLAT_TIMING,slow,func,$(CHECK_DIR)/flat_broken/func.sdc,\
 		$(CHECK_DIR)/flat_broken/slow-func.rpt,SS),$(CHECK_DIR)/flat_broken/slow-func.log,\
 		^FAIL +slow func setup,check-flat-timing-broken,a core clock period of 700 ps)
+ifeq ($(FLAT_PARASITICS),spef)
+	@awk '/^\*D_NET / { block = $$0; inside = 1; port = 0; next } \
+		inside { block = block "\n" $$0; if ($$0 ~ /^\*P scan_in\[19\] /) port = 1; \
+			if ($$0 ~ /^\*END/) { inside = 0; if (port) dropped++; else print block }; next } \
+		{ print } END { exit dropped != 1 }' \
+		$(call FLAT_SPEF,pca_slice,FF) > $(CHECK_DIR)/flat_broken/pca_slice.spef \
+		|| { echo "check-flat-timing-broken: the net of scan_in[19] was not found in the slice SPEF"; exit 1; }
+	$(call expect_rejection,$(call FLAT_TIMING,fast,func,constraints/kernite_pca/func.sdc,\
+		$(CHECK_DIR)/flat_broken/fast-func.rpt,FF,$(CHECK_DIR)/flat_broken/pca_slice.spef),\
+		$(CHECK_DIR)/flat_broken/fast-func.log,no stitched parasitics at u_slice_3/scan_in\[19\],\
+		check-flat-timing-broken,the slice net of scan_in[19] removed)
+endif

@@ -102,11 +102,14 @@ proc read_top_sdc {file} {
 # The SDC takes its port reference register from the clock arrivals, so the
 # parasitics are read before it. It also sets port loads, which OpenSTA times
 # wrongly until the SPEF is read again, so they are read once more after it.
+# The top's SPEF must come first. A slice read joins each port net of the
+# slice to the top net outside it, and a later top read replaces that top net
+# with its own part alone, which ends at the slice pin with no wire delay.
 proc read_parasitics {slices} {
+  read_spef [need $::env(TOP_SPEF)]
   foreach slice $slices {
     read_spef -path [get_full_name $slice] [need $::env(SLICE_SPEF)]
   }
-  read_spef [need $::env(TOP_SPEF)]
 }
 
 if {$with_parasitics} {
@@ -117,6 +120,81 @@ if {$with_parasitics} {
 } else {
   puts "note  no parasitics: wires are not timed and clocks are ideal"
   read_top_sdc [need $sdc]
+}
+
+# SLICE EDGE PARASITICS
+# Every top net that crosses a slice edge must be one RC network from its
+# drivers to its loads on both sides. OpenSTA lists each driver whose network
+# is missing or does not reach every load, and a crossing net with any of its
+# pins in that list is counted as not stitched.
+set failures 0
+if {$with_parasitics} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set unannotated {}
+  set totals {}
+  foreach line [split [sta::redirect_string_end] "\n"] {
+    if {[regexp {^Found (\d+) } $line -> count]} {
+      lappend totals $count
+    } elseif {[regexp {^ +(\S+)$} $line -> name]} {
+      dict set unannotated [string map {\\ {}} $name] 1
+    }
+  }
+  if {[llength $totals] != 2} {
+    fail "the parasitic annotation report has an unknown form"
+  }
+
+  foreach slice $slices {
+    set counts [dict create in 0 out 0 clock 0]
+    set missing {}
+    foreach hierarchical_pin [get_pins -of_objects $slice] {
+      set net [get_nets -quiet -of_objects $hierarchical_pin]
+      if {$net eq ""} {
+        continue
+      }
+      set drivers 0
+      set stitched 1
+      set kind [expr {[get_property $hierarchical_pin direction] eq "output" ? "out" : "in"}]
+      set iterator [$net connected_pin_iterator]
+      while {[$iterator has_next]} {
+        set pin [$iterator next]
+        if {[get_property $pin is_hierarchical]} {
+          continue
+        }
+        set direction [get_property $pin direction]
+        if {[get_property $pin is_port]} {
+          set driving [expr {$direction eq "input"}]
+        } else {
+          set driving [expr {$direction eq "output"}]
+        }
+        incr drivers $driving
+        if {[sta::is_clock $pin]} {
+          set kind clock
+        }
+        if {[dict exists $unannotated [get_full_name $pin]]} {
+          set stitched 0
+        }
+      }
+      $iterator finish
+      dict incr counts $kind
+      if {!$stitched || $drivers == 0} {
+        lappend missing [get_full_name $hierarchical_pin]
+      }
+    }
+    set total [tcl::mathop::+ {*}[dict values $counts]]
+    set line [format "%s edge: %d nets (%d in, %d out, %d clock), %d stitched" [get_full_name $slice] \
+      $total [dict get $counts in] [dict get $counts out] [dict get $counts clock] [expr {$total - [llength $missing]}]]
+    if {$total == 0 || [llength $missing] > 0} {
+      puts "FAIL  $line"
+      foreach name [lrange $missing 0 9] {
+        puts "      no stitched parasitics at $name"
+      }
+      incr failures
+    } else {
+      puts "note  $line"
+    }
+  }
+  puts [format "note  drivers without parasitics: %d, with some loads not reached: %d" {*}$totals]
 }
 
 # CLOCK INSERTION
@@ -151,7 +229,6 @@ if {$with_parasitics} {
 }
 
 # CHECKS
-set failures 0
 report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $report
 report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
 foreach {check side} {setup max hold min} {
