@@ -284,9 +284,10 @@ signoff-run-$(1): $(2)
 	@echo "$(1): $$$$(tail -1 build/signoff_$(1).log)"
 endef
 $(eval $(call signoff_level_rule,pca_slice,final-pca_slice))
-$(eval $(call signoff_level_rule,kernite_pca,views final-kernite_pca))
+$(eval $(call signoff_level_rule,kernite_pca,views final-kernite_pca signoff-run-pca_slice))
 $(eval $(call signoff_level_rule,pca_slice_reduced,final-pca_slice_reduced))
-$(eval $(call signoff_level_rule,kernite_pca_reduced,views-reduced final-kernite_pca_reduced))
+$(eval $(call signoff_level_rule,kernite_pca_reduced,views-reduced final-kernite_pca_reduced \
+	signoff-run-pca_slice_reduced))
 
 # The verdicts of a list of builds: fails unless each log ends in SIGNOFF PASS.
 define signoff_verdicts

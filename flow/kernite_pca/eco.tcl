@@ -65,7 +65,26 @@ proc compare_pin_names {a b} {
 # repair resized would then overlap its neighbour (DPL-0033 in the first run).
 # So the resized cells are legalized here, with the new ones, while every other
 # cell stays where it is.
+#
+# Hold into the slices is mended to a wider margin first. With the top's wires
+# stitched into the slices, flat timing of r12 read -1.8 ps at FF from
+# u_spine_stage_3/slice_hyp_data[14]_reg into slice 3, where the views read
+# +17.0 ps: the clock reaches the slice's pin with a 57 ps slew, and the view
+# was written with an ideal one.
+set slice_edge_hold_margin_ps 30
+
 proc eco_edits {} {
+  global slice_edge_hold_margin_ps
+  set deficits [dict create]
+  dict for {pin deficit} [hold_deficits $slice_edge_hold_margin_ps] {
+    set master [[[sta::sta_to_db_pin [get_pins [string map {[ \[ ] \]} $pin]]] getInst] getMaster]
+    if {[$master isBlock]} {
+      dict set deficits $pin $deficit
+    }
+  }
+  puts "eco: [dict size $deficits] slice input pins below $slice_edge_hold_margin_ps ps of hold"
+  mend_hold $deficits
+
   set masters [dict create]
   foreach inst [[block] getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
