@@ -106,6 +106,12 @@ Inside the block the registers of the top see ``clk_core`` at 404 to 535 ps at S
 of the slices at 371 to 643 ps (223 to 405 ps at FF), by flat timing of both netlists in r12. A neighbouring block
 that times to our ports needs only the port reference and the skew allowance above.
 
+The setup and hold arcs of our Liberty views are scalars, computed with an ideal edge at the clock pins. A clock that
+arrives with a slow edge makes the block's own tree later than the view says. Inside the block, a 57 ps slew at a
+slice's clock pin moved that slice's registers 18.8 ps later than its view (runs/r14), so the top keeps 30 ps of hold
+at the slices' inputs. The chip should drive our clock pins with a sharp edge, or keep a similar
+hold margin at our inputs.
+
 Resets
 ------
 

@@ -42,19 +42,43 @@ set route_buffer_cell BUFx12f_ASAP7_75t_L
 set route_buffer_spacing_um 60
 set route_buffer_longest_um 140
 
+# Routing the block again moves wires that the ECO does not touch: in r14 three
+# pins at 262 to 311 ps before it read 339 to 435 ps after it. So every load
+# above 80% of its limit is buffered. A net with more such loads than a few is
+# split into groups of nearby loads instead (r14: 60 loads of net14628 read up to
+# 334 ps at FF after the ECO).
+set route_buffer_slew_target_ps 256
+set route_buffer_group_size 12
+
 proc eco_electrical_repair {} {
   global out block_pin_slew_limit_ps route_buffer_cell route_buffer_spacing_um route_buffer_longest_um
+  global route_buffer_slew_target_ps route_buffer_group_size
+  set_max_transition $route_buffer_slew_target_ps [current_design]
   set pins [concat [slew_violating_loads $out/eco_slew_before.txt] \
-    [block_pins_over_slew $block_pin_slew_limit_ps]]
-  set pins [lsort -unique -command compare_pin_names $pins]
+    [block_pins_over_slew $route_buffer_slew_target_ps]]
+  set_max_transition $block_pin_slew_limit_ps [current_design]
+  set loads_of_net [dict create]
+  foreach pin [lsort -unique -command compare_pin_names $pins] {
+    dict lappend loads_of_net [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+
   set obstacles [placement_obstacles [dbu 1.0]]
   set ::route_buffer_count 0
-  set added 0
-  foreach pin $pins {
-    incr added [llength [buffer_load_along_route $pin $route_buffer_cell $route_buffer_spacing_um \
-      $route_buffer_longest_um 10 $obstacles eco_slew]]
+  set along 0
+  set grouped 0
+  dict for {net loads} $loads_of_net {
+    if {[llength $loads] > 3} {
+      incr grouped [llength [buffer_load_groups $loads $route_buffer_cell $route_buffer_group_size eco_slew]]
+      puts "eco: $net, [llength $loads] loads over $route_buffer_slew_target_ps ps, split into groups"
+      continue
+    }
+    foreach pin $loads {
+      incr along [llength [buffer_load_along_route $pin $route_buffer_cell $route_buffer_spacing_um \
+        $route_buffer_longest_um 10 $obstacles eco_slew]]
+    }
   }
-  puts "eco: [llength $pins] load pins over their slew limit given $added buffers along their routed wires"
+  puts "eco: [llength $pins] load pins over $route_buffer_slew_target_ps ps on [dict size $loads_of_net] nets,\
+    $along buffers along routed wires and $grouped for groups of loads"
 }
 
 proc compare_pin_names {a b} {

@@ -357,3 +357,40 @@ proc block_pins_over_slew {limit_ps} {
   }
   return $pins
 }
+
+# Loads of one net in groups of at most size, split in halves across the longer
+# side of their box; each group gets a buffer at its centre.
+proc pin_groups {pins size} {
+  if {[llength $pins] <= $size} {
+    return [list $pins]
+  }
+  set points [lmap pin $pins {list $pin {*}[pin_center [sta::sta_to_db_pin $pin]]}]
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lmap point [lsort -integer -index $index $points] {lindex $point 0}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [pin_groups [lrange $sorted 0 [expr {$half - 1}]] $size] \
+    [pin_groups [lrange $sorted $half end] $size]]
+}
+
+proc buffer_load_groups {pins cell size prefix} {
+  set added {}
+  foreach group [pin_groups $pins $size] {
+    set x 0
+    set y 0
+    foreach pin $group {
+      lassign [pin_center [sta::sta_to_db_pin $pin]] px py
+      incr x $px
+      incr y $py
+    }
+    set x [expr {$x / [llength $group]}]
+    set y [expr {$y / [llength $group]}]
+    set name ${prefix}_[incr ::route_buffer_count]
+    insert_buffer -buffer_cell $cell -load_pins $group -location [list [microns $x] [microns $y]] \
+      -buffer_name $name -net_name ${name}_net
+    lappend added [[net_driver [[sta::sta_to_db_pin [lindex $group 0]] getNet]] getInst]
+  }
+  return $added
+}
