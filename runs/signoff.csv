@@ -1,19 +1,19 @@
 name,figure,value
 kernite_pca,bench_prune_stall_symbol_cycles,256
 kernite_pca,bench_symbol_cycles,256
-kernite_pca,cell_area_um2,3992.97
+kernite_pca,cell_area_um2,4113.85
 kernite_pca,core_area_um2,111248
 kernite_pca,die_area_um2,115260
 kernite_pca,excepted_endpoints,218
 kernite_pca,exceptions,14
-kernite_pca,hold_slack_ns,0.00596
+kernite_pca,hold_slack_ns,0.006478
 kernite_pca,max_delays_ns,1.96025
 kernite_pca,period_ns,0.943
-kernite_pca,power_mw,26.8417
-kernite_pca,setup_slack_ns,0.052811
+kernite_pca,power_mw,183.21
+kernite_pca,setup_slack_ns,0.052804
 kernite_pca,synth_cells,20066
 kernite_pca,timed_endpoints,22425
-kernite_pca,wire_length_um,422630
+kernite_pca,wire_length_um,422856
 pca_slice,bench_prune_stall_symbol_cycles,256
 pca_slice,bench_symbol_cycles,256
 pca_slice,cell_area_um2,4392.53

@@ -6,13 +6,14 @@ to that hypothesis's sums. At the end of a coherent window each slice reports th
 the top keeps the best hypotheses and refills the rest from a candidate table. It is built in ASAP7 at 1.06 GHz as
 four hardened slices (`pca_slice`) under a top (`kernite_pca`).
 
-![kernite_pca routed, run r12](runs/kernite_pca_final.png)
+![kernite_pca routed, run r14](runs/kernite_pca_final.png)
 
-The design is **not signed off**. In the build of runs/r12, made by `make signoff` from an empty build folder, the
-slice (`pca_slice`) says SIGNOFF PASS, and the top (`kernite_pca`) passes every sign-off group but one: 47 pins of
-long two-pin nets read up to 589 ps of slew at SS against 320 ps (signoff/pending). Setup (+52.8 ps), hold (+6.0 ps),
-clock slew and the IR drop (1.19% against 1.8%) of the top pass there. The reduced outline's slice says SIGNOFF PASS
-with its pins unmoved; its top has not been built. Release 1.0 is not marked.
+The design is **not signed off**. The slice (`pca_slice`) says SIGNOFF PASS (runs/r12, again in runs/r14). The top
+(`kernite_pca`) passes every sign-off group but one in runs/r14: 3 pins read up to 348 ps of slew at SS against
+320 ps (signoff/pending), down from 47 pins at 589 ps in runs/r12. Setup (+52.8 ps), hold (+6.5 ps), clock slew and
+the IR drop (1.19% against 1.8%) of the top pass, and so do the project's own checks on the same databases, flat
+timing across both levels included. The reduced outline's slice says SIGNOFF PASS with its pins unmoved. Its top was
+laid out to global routing (runs/r15) but not signed off. Release 1.0 is not marked.
 
 ## Targets and results
 
@@ -21,13 +22,13 @@ that the run was made from.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Core clock, SS | 943 ps | slice +11.0 ps, top +52.8 ps | r12, 53f3830 |
-| Bus clock, SS | 1017.25 ps | top +274.1 ps (flow) | r12, 53f3830 |
-| Hold, FF | 8 ps uncertainty | slice +6.4 ps, top +6.0 ps | r12, 53f3830 |
-| Flat timing | both modes, SS and FF | setup passes; hold passes in shift, fails in func on 4 paths from `scan_in` into slice 3's chain heads (-80.9 ps at SS) | r12, 53f3830 |
+| Core clock, SS | 943 ps | slice +11.0 ps, top +52.8 ps | r12, 53f3830 (slice); r14, fa86051 (top) |
+| Bus clock, SS | 1017.25 ps | top +282.8 ps (flow) | r14, fa86051 |
+| Hold, FF | 8 ps uncertainty | slice +6.4 ps, top +6.5 ps | r12, 53f3830 (slice); r14, fa86051 (top) |
+| Flat timing | both modes, SS and FF | passes with the top's wires stitched into the slices: func setup +11.0 ps, hold +22.2 ps (SS) and +6.1 ps (FF) | r14 (r14a databases), 694ea9b |
 | Throughput | 256 cycles a symbol | 256 (`workload`), 256 at a window length of 2 (`prune_stall`), at LANES 3, 4 and 5 | r13, 2781f59 |
 | Slice size | about 26,000 cells | 25,403 synthesised, 27,983 placed and routed | r12, 53f3830 |
-| Top size | about 20,450 cells | 20,073 synthesised, 25,715 placed and routed | r12, 53f3830 |
+| Top size | about 20,450 cells | 20,066 synthesised, 26,190 placed and routed | r14, fa86051 |
 | Macros | 6 a slice, 3 at the top (LANES = 3) | 27 | r01, 515e8c5 |
 | SLVT share | at most 25% | slice 0.45%, top 0.24% | r12, 53f3830 |
 | Slice utilization | 51% at RTL freeze | 50.87%, slice 120 x 150.39 um, top 526 x 219.126 um | r12, 53f3830 |
@@ -35,23 +36,23 @@ that the run was made from.
 | Scan chains | at most 280 flops, one clock | 105 chains shift in simulation of the final netlists, longest 266 | r12, 53f3830 |
 | Function checks | bench, coverage, mutants | pass at both levels | r12, 2781f59 |
 | DRC, LVS | see the specification | both levels pass | r12, 53f3830 |
-| IR drop | slice 1.2%, top 1.8% | slice 0.159%, top 1.19% | r12, 53f3830 |
-| Slew, capacitance | Liberty and SDC limits | slice: none over; top: 47 pins over 320 ps, worst 589 ps (signoff/pending) | r12, 53f3830 |
-| Clock slew | 60 ps at TT | slice 24.1 ps, top 48.8 ps | r12, 53f3830 |
-| Power, TT | - | slice 39.08 mW, top 183.2 mW with four slices | r12, 53f3830 |
+| IR drop | slice 1.2%, top 1.8% | slice 0.159%, top 1.19% | r12, 53f3830 (slice); r14, fa86051 (top) |
+| Slew, capacitance | Liberty and SDC limits, 320 ps at the slices' inputs | slice: none over; top: 3 pins over 320 ps, worst 348 ps (signoff/pending) | r14, fa86051 |
+| Clock slew | 60 ps at TT | slice 24.1 ps, top 48.8 ps | r12, 53f3830 (slice); r14, fa86051 (top) |
+| Power, TT | - | slice 39.08 mW, top 183.2 mW with four slices | r14, fa86051 |
 | Reduced outline, slice | strip given up, no moved pin | 120 x 146.007 um, 50.87%, frozen pins and pin order pass, SIGNOFF PASS | r12, 986d921 |
-| Reduced outline, top | the same | not built | - |
+| Reduced outline, top | the same | 526 x 214.743 um, 67.9% at placement, global route +16.4 ps with no overflow; not signed off | r15, dd8d4a4 |
 
 ## Closed and open
 
 Closed: the specifications, the reference model, the RTL of both levels, the testbench, the flow from synthesis to
-GDS with an ECO stage, the slice's sign-off in both outlines, and the top's setup, hold, clock slew and IR drop.
+GDS with an ECO stage, the slice's sign-off in both outlines, the top's setup, hold, clock slew and IR drop, and
+flat timing across both levels.
 
 Open:
-- the top's slew on 47 long-net pins (signoff/pending, runs/r12). The ECO's slew repair sees no wire on the nets
-  that it creates, and a scripted repair on the routed database stopped in its detailed route (DRT-1231);
-- the reduced outline's top, the hand-off views of both outlines and release 1.0;
-- flat timing in functional mode: hold from `scan_in` ports into slice 3's chain heads (runs/r12);
+- the top's slew on 3 pins (signoff/pending, runs/r14): stretches of about 140 um across slice 0 that start at a
+  weak placement buffer in a channel;
+- the reduced outline's top beyond global routing, the hand-off views of the reduced outline, and release 1.0;
 - at LANES = 5 the top exceeds its planned size and the slice's chains their length (runs/r13).
 
 ## Documents
