@@ -102,8 +102,9 @@ Clock           SS                TT                FF                Measured o
 =============== ================= ================= ================= ================================================
 
 The figures are the sign-off command's mean clock arrival at the port registers, which is also the port reference.
-Inside the block the registers of the top see ``clk_core`` at 404 to 535 ps at SS (247 to 342 ps at FF), and those
-of the slices at 371 to 643 ps (223 to 405 ps at FF), by flat timing of both netlists in r12. A neighbouring block
+Inside the block the registers of the top see ``clk_core`` at 407 to 539 ps at SS (247 to 343 ps at FF), and those
+of the slices at 413 to 678 ps (261 to 433 ps at FF), by flat timing of both netlists with the top's wires stitched
+into the slices in r14. A neighbouring block
 that times to our ports needs only the port reference and the skew allowance above.
 
 The setup and hold arcs of our Liberty views are scalars, computed with an ideal edge at the clock pins. A clock that

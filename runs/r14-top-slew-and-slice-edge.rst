@@ -136,3 +136,23 @@ The three pins left are the first ECO buffers in the west strip, at the end of 1
 Each stretch starts at a ``BUFx3`` that placement put in the channel at x = 132 to 138 um, and the repair keeps a
 net's own driver at the head of its first stretch. The next step is a ``BUFx12f`` beside a weak driver where a slice
 crossing follows. The miss stays in signoff/pending.
+
+Project checks
+--------------
+
+``make checks`` on the databases of r14b passed: scan shift through every chain of both levels, the four-state reset
+runs, the SLVT share (0.45% and 0.08%), utilization and channels, and flat timing with every one of the 133 nets at
+each slice edge stitched:
+
+============ ====== ====================================== ======================================
+Corner       Mode   Setup                                  Hold
+============ ====== ====================================== ======================================
+SS           func   +11.0 ps                               +21.5 ps
+FF           func   +240.2 ps                              +6.4 ps
+SS           shift  +893.5 ps                              +30.4 ps
+FF           shift  +916.0 ps                              +6.5 ps
+============ ====== ====================================== ======================================
+
+Not rechecked: the hold uncertainty of 58 ps in the flow SDC at the spine registers that capture from a slice was
+derived in r10 from flat timing without the stitched wires. With them, hold from the slices' outputs reads
++63.4 ps at FF on r12's databases, so that margin may be larger than it needs to be.

@@ -25,15 +25,15 @@ that the run was made from.
 | Core clock, SS | 943 ps | slice +11.0 ps, top +52.8 ps | r12, 53f3830 (slice); r14, fa86051 (top) |
 | Bus clock, SS | 1017.25 ps | top +282.8 ps (flow) | r14, fa86051 |
 | Hold, FF | 8 ps uncertainty | slice +6.4 ps, top +6.5 ps | r12, 53f3830 (slice); r14, fa86051 (top) |
-| Flat timing | both modes, SS and FF | passes with the top's wires stitched into the slices: func setup +11.0 ps, hold +22.2 ps (SS) and +6.1 ps (FF) | r14 (r14a databases), 694ea9b |
+| Flat timing | both modes, SS and FF | passes with the top's wires stitched into the slices: func setup +11.0 ps (SS), hold +21.5 ps (SS) and +6.4 ps (FF); shift hold +30.4 ps (SS) and +6.5 ps (FF) | r14, fa86051 |
 | Throughput | 256 cycles a symbol | 256 (`workload`), 256 at a window length of 2 (`prune_stall`), at LANES 3, 4 and 5 | r13, 2781f59 |
 | Slice size | about 26,000 cells | 25,403 synthesised, 27,983 placed and routed | r12, 53f3830 |
 | Top size | about 20,450 cells | 20,066 synthesised, 26,190 placed and routed | r14, fa86051 |
 | Macros | 6 a slice, 3 at the top (LANES = 3) | 27 | r01, 515e8c5 |
-| SLVT share | at most 25% | slice 0.45%, top 0.24% | r12, 53f3830 |
+| SLVT share | at most 25% | slice 0.45%, top 0.08% | r14, fa86051 |
 | Slice utilization | 51% at RTL freeze | 50.87%, slice 120 x 150.39 um, top 526 x 219.126 um | r12, 53f3830 |
 | Channels between slices | at most 12 um | 8.016 um, and 10.944 / 11.008 um to the west and east edges | r12, 53f3830 |
-| Scan chains | at most 280 flops, one clock | 105 chains shift in simulation of the final netlists, longest 266 | r12, 53f3830 |
+| Scan chains | at most 280 flops, one clock | 105 chains shift in simulation of the final netlists, longest 266 | r14, fa86051 |
 | Function checks | bench, coverage, mutants | pass at both levels | r12, 2781f59 |
 | DRC, LVS | see the specification | both levels pass | r12, 53f3830 |
 | IR drop | slice 1.2%, top 1.8% | slice 0.159%, top 1.19% | r12, 53f3830 (slice); r14, fa86051 (top) |
