@@ -142,7 +142,8 @@ Project checks
 
 ``make checks`` on the databases of r14b passed: scan shift through every chain of both levels, the four-state reset
 runs, the SLVT share (0.45% and 0.08%), utilization and channels, and flat timing with every one of the 133 nets at
-each slice edge stitched:
+each slice edge stitched. ``make checks-broken`` passed on the same data, each check rejecting its broken copy, the
+slice SPEF without the net of ``scan_in[19]`` included:
 
 ============ ====== ====================================== ======================================
 Corner       Mode   Setup                                  Hold
