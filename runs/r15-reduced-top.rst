@@ -24,7 +24,7 @@ The detailed route converged far more slowly than the base's. Markers at the end
 Build        Markers
 ============ ========================================================
 base (r12)   7,302; 1,693; 1,074; 43; 9; 9; 0
-reduced      10,617; 3,800; 3,011; 996; 848; 692; 579; 491
+reduced      10,617; 3,800; 3,011; 996; 848; 692; 579; 491; 474; 436
 ============ ========================================================
 
 The reduced die keeps only 2 um above the top's last row, where the base kept 6.38 um, and that margin over the
