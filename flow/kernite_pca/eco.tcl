@@ -64,6 +64,7 @@ proc eco_electrical_repair {} {
 
   set obstacles [placement_obstacles [dbu 1.0]]
   set ::route_buffer_count 0
+  set ::route_head_buffer_count 0
   set along 0
   set grouped 0
   dict for {net loads} $loads_of_net {
@@ -78,7 +79,7 @@ proc eco_electrical_repair {} {
     }
   }
   puts "eco: [llength $pins] load pins over $route_buffer_slew_target_ps ps on [dict size $loads_of_net] nets,\
-    $along buffers along routed wires and $grouped for groups of loads"
+    $along buffers along routed wires ($::route_head_buffer_count beside a driver) and $grouped for groups of loads"
 }
 
 proc compare_pin_names {a b} {

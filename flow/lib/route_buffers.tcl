@@ -215,10 +215,10 @@ proc path_samples {path sample_dbu core obstacles} {
   return $samples
 }
 
-# Buffer sites along the samples, from the driver's end. A buffer stands at the
-# last site from which the next one would lie more than spacing away along the
-# wire, or more than longest where blocked ground lies between them. None
-# stands within end_clear of either end.
+# Buffer sites along the samples, from the driver's end, each {distance site}.
+# A buffer stands at the last site from which the next one would lie more than
+# spacing away along the wire, or more than longest where blocked ground lies
+# between them. None stands within end_clear of either end.
 proc buffer_sites {samples spacing longest end_clear} {
   set count [llength $samples]
   set total [lindex $samples end 0]
@@ -240,7 +240,7 @@ proc buffer_sites {samples spacing longest end_clear} {
       set blocked [expr {$next > $index + 1}]
     }
     if {$reach - $last > ($blocked ? $longest : $spacing)} {
-      lappend sites [lindex $samples $index 1]
+      lappend sites [lindex $samples $index]
       set last [lindex $samples $index 0]
     }
   }
@@ -267,6 +267,13 @@ proc net_driver {net} {
   return NULL
 }
 
+proc is_cell {driver cell} {
+  if {[$driver getObjectType] ne "dbITerm"} {
+    return 0
+  }
+  return [expr {[[[$driver getInst] getMaster] getName] eq $cell}]
+}
+
 # Buffers one load pin along its net's routed wire. Returns the buffers added,
 # nearest the driver first.
 proc buffer_load_along_route {pin cell spacing_um longest_um end_clear_um obstacles prefix} {
@@ -291,11 +298,31 @@ proc buffer_load_along_route {pin cell spacing_um longest_um end_clear_um obstac
   set samples [path_samples $path [dbu 1.0] $core $obstacles]
   set sites [buffer_sites $samples [dbu $spacing_um] [dbu $longest_um] [dbu $end_clear_um]]
 
+  # A stretch longer than the spacing is meant for the buffer cell. Where the
+  # net's own driver stands at the head of one, a buffer goes at the first free
+  # point of the wire, beside the driver: r14's ECO left BUFx3 placement buffers
+  # in a channel driving 131 to 141 um across slice 0 (up to 348 ps at SS).
+  set first [expr {[llength $sites] > 0 ? [lindex $sites 0 0] : [lindex $samples end 0]}]
+  set beside ""
+  if {$first > [dbu $spacing_um] && ![is_cell $driver $cell]} {
+    foreach sample $samples {
+      if {[lindex $sample 0] >= $first} {
+        break
+      }
+      if {[lindex $sample 1] ne ""} {
+        set sites [linsert $sites 0 $sample]
+        set beside ", the first beside its driver"
+        incr ::route_head_buffer_count
+        break
+      }
+    }
+  }
+
   # Inserted from the load back to the driver, each buffer driving the last.
   set added {}
   set load $pin
   foreach site [lreverse $sites] {
-    lassign $site x y
+    lassign [lindex $site 1] x y
     set name ${prefix}_[incr ::route_buffer_count]
     insert_buffer -buffer_cell $cell -load_pins $load -location [list [microns $x] [microns $y]] \
       -buffer_name $name -net_name ${name}_net
@@ -303,8 +330,8 @@ proc buffer_load_along_route {pin cell spacing_um longest_um end_clear_um obstac
     set load [get_pins -of_objects [get_cells [$buffer getName]] -filter "direction == input"]
     set added [linsert $added 0 $buffer]
   }
-  puts [format "route_buffers: %s, %.1f um of wire, %d buffers" [get_full_name $pin] \
-    [microns [lindex $samples end 0]] [llength $added]]
+  puts [format "route_buffers: %s, %.1f um of wire, %d buffers%s" [get_full_name $pin] \
+    [microns [lindex $samples end 0]] [llength $added] $beside]
   return $added
 }
 
