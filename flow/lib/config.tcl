@@ -11,8 +11,8 @@ proc rtl_define {name} {
 
 # OUTLINE
 # The neighbour north of the block takes a strip of 2% of the top's height
-# across the whole width, and every slice loses the same strip. Each level
-# keeps that strip and 2 um more free of pins, macros and rows.
+# across the whole width, and every slice loses the same strip. In the base
+# outline each level keeps that strip and 2 um more free of pins and rows.
 set top_die_height 219.126
 set outline_strip [expr {0.02 * $top_die_height}]
 
@@ -35,13 +35,14 @@ proc level_build {name} {
 }
 
 # The reduced die gives up the strip, rounded outwards to the manufacturing
-# grid, and keeps the 2 um below its north edge. Rows, macros and pins stay
-# where the base outline has them.
+# grid. Each level keeps its whole north margin and gives up rows instead,
+# because the slice's margin is the top's only east-west path across the
+# slices. With 2 um left there, the reduced top's detailed route still had 436
+# markers after ten passes (r15), where the base's reached none after seven.
 proc apply_outline {} {
-  global outline die_height north_strip outline_strip
+  global outline die_height outline_strip
   if {$outline eq "reduced"} {
     set die_height [expr {floor(($die_height - $outline_strip) * 1000.0) / 1000.0}]
-    set north_strip [expr {round(($north_strip - $outline_strip) * 1000.0) / 1000.0}]
   }
 }
 

@@ -37,6 +37,19 @@ proc pin_shapes {bterm} {
 # Every signal pin gets the shapes of its namesake in the base, and every macro
 # its origin and orientation. Whatever the level's own plan put elsewhere is
 # moved and counted; the stage stops if a pin or macro has no namesake.
+# The rows end lower in the reduced outline. Where a macro of the base reaches
+# above them (the slice's upper banks), the level's own macro plan, which
+# follows the rows, stands for every macro.
+proc base_macros_fit {} {
+  set core [[block] getCoreArea]
+  foreach base_inst [[base_block] getInsts] {
+    if {[[$base_inst getMaster] isBlock] && [[$base_inst getBBox] yMax] > [$core yMax]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc restore_base_floorplan {} {
   set base [base_block]
   set tech [ord::get_db_tech]
@@ -73,8 +86,9 @@ proc restore_base_floorplan {} {
 
   set moved_macros 0
   set macros 0
+  set ::macros_from_base [base_macros_fit]
   foreach base_inst [$base getInsts] {
-    if {![[$base_inst getMaster] isBlock]} {
+    if {![[$base_inst getMaster] isBlock] || !$::macros_from_base} {
       continue
     }
     incr macros
@@ -95,6 +109,9 @@ proc restore_base_floorplan {} {
   }
   puts "floorplan: [llength $base_names] pins and $macros macros at the base's coordinates,\
     $moved_pins pins and $moved_macros macros moved there from the level's own plan"
+  if {!$::macros_from_base} {
+    puts "floorplan: the base's macros reach above the rows, so the level's own macro plan stands"
+  }
 }
 
 # Pins and macros are compared with the base once more after the stage's
@@ -109,7 +126,7 @@ proc check_base_floorplan {} {
     }
   }
   foreach base_inst [$base getInsts] {
-    if {[[$base_inst getMaster] isBlock]} {
+    if {[[$base_inst getMaster] isBlock] && $::macros_from_base} {
       set inst [[block] findInst [$base_inst getName]]
       if {$inst eq "NULL" || [$inst getOrient] ne [$base_inst getOrient] ||
           [$inst getLocation] ne [$base_inst getLocation]} {
@@ -121,7 +138,7 @@ proc check_base_floorplan {} {
     puts [join [lrange $faults 0 19] \n]
     fail "[llength $faults] pins or macros differ from $::base_database"
   }
-  puts "floorplan: every pin and macro matches $::base_database"
+  puts "floorplan: every pin[expr {$::macros_from_base ? " and macro" : ""}] matches $::base_database"
 }
 
 # SCAN CHAINS OF THE BASE
