@@ -140,6 +140,7 @@ build/%/route.odb: build/%/route.stamp
 # last markers, then routing of the touched nets.
 ECO_FILES = $(CLOCK_FILES) flow/$(call base_level,$*)/eco.tcl $(ECO_LIBRARY_$(call base_level,$*))
 ECO_LIBRARY_kernite_pca := flow/lib/route_buffers.tcl
+ECO_LIBRARY_pca_slice := flow/lib/eco_setup.tcl
 
 build/%/eco.stamp: build/%/route.odb flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/reports.tcl \
 		flow/lib/scan.tcl $$(ECO_FILES) $(FLOW_LIB) $$(VIEWS_$$*) FORCE

@@ -31,10 +31,18 @@ proc far_input_ports {} {
   return $ports
 }
 
+# Setup is repaired on the extracted wires where it misses. The reduced slice
+# read -15.6 ps there, on the phase generator's frequency sums, where its global
+# route had read +0.5 ps (r17); the base slice read +12.0 ps and is untouched.
+# The repair aims 5 ps above zero, since sign-off's extraction differs from the
+# flow's by a few ps.
+source flow/lib/eco_setup.tcl
+set setup_margin_ps 5
+
 proc eco_has_edits {} {
   set ports [far_input_ports]
   puts "eco: [llength $ports] input ports with every load over $::far_load_um um from the pin"
-  return [expr {[llength $ports] > 0}]
+  return [expr {[llength $ports] + [functional_setup_misses] > 0}]
 }
 
 proc eco_edits {} {
@@ -56,4 +64,5 @@ proc eco_edits {} {
     $buffer setPlacementStatus PLACED
     puts "eco: $name buffered at its pin"
   }
+  repair_functional_setup $::setup_margin_ps
 }
