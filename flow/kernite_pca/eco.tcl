@@ -54,15 +54,23 @@ proc eco_electrical_repair {} {
   global out block_pin_slew_limit_ps route_buffer_cell route_buffer_spacing_um route_buffer_longest_um
   global route_buffer_slew_target_ps route_buffer_group_size
   set_max_transition $route_buffer_slew_target_ps [current_design]
+  set obstacles [placement_obstacles [dbu 1.0]]
   set pins [concat [slew_violating_loads $out/eco_slew_before.txt] \
     [block_pins_over_slew $route_buffer_slew_target_ps]]
   set_max_transition $block_pin_slew_limit_ps [current_design]
+
+  # A wire that crosses a slice and is longer than a buffered crossing is
+  # buffered whatever its slew, because the new route can put it on other
+  # layers. In r16, net20192 kept its 175 um across slice 1, but its wire went
+  # from 22.9 to 29.8 fF and place15184/A from 216 to 324 ps.
+  set crossing [long_crossing_loads $route_buffer_longest_um $obstacles]
+  puts "eco: [llength $crossing] load pins beyond $route_buffer_longest_um um of wire across a slice"
+  set pins [lsort -unique -command compare_pin_names [concat $pins $crossing]]
   set loads_of_net [dict create]
-  foreach pin [lsort -unique -command compare_pin_names $pins] {
+  foreach pin $pins {
     dict lappend loads_of_net [get_full_name [get_nets -of_objects $pin]] $pin
   }
 
-  set obstacles [placement_obstacles [dbu 1.0]]
   set ::route_buffer_count 0
   set ::route_head_buffer_count 0
   set along 0
@@ -70,7 +78,7 @@ proc eco_electrical_repair {} {
   dict for {net loads} $loads_of_net {
     if {[llength $loads] > 3} {
       incr grouped [llength [buffer_load_groups $loads $route_buffer_cell $route_buffer_group_size eco_slew]]
-      puts "eco: $net, [llength $loads] loads over $route_buffer_slew_target_ps ps, split into groups"
+      puts "eco: $net, [llength $loads] loads to buffer, split into groups"
       continue
     }
     foreach pin $loads {
@@ -78,7 +86,7 @@ proc eco_electrical_repair {} {
         $route_buffer_longest_um 10 $obstacles eco_slew]]
     }
   }
-  puts "eco: [llength $pins] load pins over $route_buffer_slew_target_ps ps on [dict size $loads_of_net] nets,\
+  puts "eco: [llength $pins] load pins on [dict size $loads_of_net] nets,\
     $along buffers along routed wires ($::route_head_buffer_count beside a driver) and $grouped for groups of loads"
 }
 

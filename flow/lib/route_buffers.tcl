@@ -268,7 +268,7 @@ proc net_driver {net} {
 }
 
 proc is_cell {driver cell} {
-  if {[$driver getObjectType] ne "dbITerm"} {
+  if {![string match *dbITerm $driver]} {
     return 0
   }
   return [expr {[[[$driver getInst] getMaster] getName] eq $cell}]
@@ -333,6 +333,47 @@ proc buffer_load_along_route {pin cell spacing_um longest_um end_clear_um obstac
   puts [format "route_buffers: %s, %.1f um of wire, %d buffers%s" [get_full_name $pin] \
     [microns [lindex $samples end 0]] [llength $added] $beside]
   return $added
+}
+
+# Load pins whose routed wire from the driver crosses blocked ground and is
+# longer than longest_um in all, whatever their slew reads now.
+proc long_crossing_loads {longest_um obstacles} {
+  set longest [dbu $longest_um]
+  set core [[block] getCoreArea]
+  set core [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+  set pins {}
+  foreach net [[block] getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set box [$net getTermBBox]
+    set driver [net_driver $net]
+    if {[$box dx] + [$box dy] <= $longest || $driver eq "NULL"} {
+      continue
+    }
+    set graph [wire_graph [wire_segments $net]]
+    lassign [nearest_node $graph {*}[pin_center $driver]] from
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lassign [nearest_node $graph {*}[pin_center $iterm]] to
+      set path [wire_path $graph $from $to]
+      if {[llength $path] == 0} {
+        fail "the routed wire of [$net getName] does not join its driver to [$iterm getName]"
+      }
+      set samples [path_samples $path [dbu 1.0] $core $obstacles]
+      if {[lindex $samples end 0] <= $longest || [lsearch -exact -index 1 $samples ""] < 0} {
+        continue
+      }
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {[llength $pin] != 1} {
+        fail "[$iterm getName] is not one pin"
+      }
+      lappend pins $pin
+    }
+  }
+  return $pins
 }
 
 # Load pins over their Liberty slew limit, read from the violator report; the
