@@ -37,13 +37,16 @@ proc pin_shapes {bterm} {
 # Every signal pin gets the shapes of its namesake in the base, and every macro
 # its origin and orientation. Whatever the level's own plan put elsewhere is
 # moved and counted; the stage stops if a pin or macro has no namesake.
-# The rows end lower in the reduced outline. Where a macro of the base reaches
-# above them (the slice's upper banks), the level's own macro plan, which
-# follows the rows, stands for every macro.
+# The rows end lower in the reduced outline. Where a macro that stands inside
+# the base's core reaches above them (the slice's upper banks), the level's own
+# macro plan, which follows the rows, stands for every macro. The slices stand
+# flush with the north edge, outside the core in both outlines.
 proc base_macros_fit {} {
   set core [[block] getCoreArea]
+  set base_core [[base_block] getCoreArea]
   foreach base_inst [[base_block] getInsts] {
-    if {[[$base_inst getMaster] isBlock] && [[$base_inst getBBox] yMax] > [$core yMax]} {
+    set top [[$base_inst getBBox] yMax]
+    if {[[$base_inst getMaster] isBlock] && $top <= [$base_core yMax] && $top > [$core yMax]} {
       return 0
     }
   }
