@@ -59,22 +59,22 @@ driving each input and 4 fF on each output.
 * Clocks, resets and scan use the rest of the west edge below the northern keep-out. ``clk_core`` enters next to the
   spine, where its trunk starts.
 * No pin and no macro of the top lies in the northern 6.383 um of the base outline, and no slice pin or macro in the
-  same strip of a slice. Pins keep their order and their coordinates
-  from the south-west origin in both outlines.
+  same strip of a slice. Pins keep their order and their coordinates from the south-west origin in both outlines.
 
 Northern strip
 --------------
 
 The RF front-end block north of us takes a strip across our full width, 2% of our height (4.383 um). The slices stand
-flush with our north edge and lose the same strip. The base outline keeps its pins, macros and rows out of the strip
-and 2 um beyond it, so the reduced outline keeps every pin and macro where it was. In the base slice no cell, wire or
-supply strap reaches above 143.94 um, 6.45 um below its north edge.
+flush with our north edge and lose the same strip. In the base outline no pin, macro or row of either level lies in
+the strip or 2 um beyond it. In the base slice no cell, wire or supply strap reaches above 143.94 um, 6.45 um below
+its north edge, and the top routes its east-west wires across the slices in that margin.
 
 The reduced outline is built from the frozen, signed-off netlist of the base outline, proved equivalent to it and held
 to the same limits. Its die gives up 4.383 um of height, the strip rounded up to the 1 nm grid, so the slice is
-120 x 146.007 um and the top 526 x 214.743 um. The core, the rows, the macros, the pins and the scan chains are
-those of the base. The slice's utilization of its core therefore stays at 51.3%, within the limit of 56%, while its
-share of the die rises from 48.4% to 49.9%.
+120 x 146.007 um and the top 526 x 214.743 um. Each level keeps its north margin and gives up 16 rows of its core
+instead, so the top keeps its path across the slices. The slice's six banks follow its rows 4.32 um down. The pins,
+the top's slices and memories, and the scan chains are those of the base. The slice's utilization of its core rises
+from 50.9% to 52.8% (runs/r17), within the limit of 56%.
 
 Clocks
 ------
@@ -97,8 +97,8 @@ the Liberty views carry it. The skew allowed between our port registers and that
 Clock           SS                TT                FF                Measured on
 =============== ================= ================= ================= ================================================
 ``clk_core``    275 ps            203 ps            162 ps            one slice, from its clock pin (runs/r12)
-``clk_core``    429 ps            321 ps            261 ps            the block's port registers, from its pin (r12)
-``clk_bus``     322 ps            249 ps            208 ps            the block's port registers, from its pin (r12)
+``clk_core``    429 ps            321 ps            262 ps            the block's port registers, from its pin (r16)
+``clk_bus``     321 ps            248 ps            208 ps            the block's port registers, from its pin (r16)
 =============== ================= ================= ================= ================================================
 
 The figures are the sign-off command's mean clock arrival at the port registers, which is also the port reference.

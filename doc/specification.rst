@@ -350,21 +350,23 @@ The slices stand at the north edge, so each slice loses the same strip. Both out
 Item                                              Figure
 ================================================= ==================================
 strip, 2% of 219.126 um                           4.383 um
-keep-out at both levels (strip + 2 um)            6.383 um from the north edge
-reduced slice outline                             120 x 146.007 um
-reduced top outline                               526 x 214.743 um
-slice core utilization, both outlines             51.3%
+north margin at both levels (strip + 2 um)        6.383 um from the north edge, in both outlines
+reduced slice outline                             120 x 146.007 um, 16 rows fewer
+reduced top outline                               526 x 214.743 um, 16 rows fewer
+slice core utilization, base outline              51.3% at RTL freeze
 limit in the reduced outline                      56%
 ================================================= ==================================
 
-The figures are those of the outlines at RTL freeze (see Sizes at RTL freeze). The plan's estimate of a 220.14 um
-top and a cut of 17 whole rows gave way to the strip rounded up to the 1 nm grid, because the reduced outline keeps
-the base's core and rows. Its utilization of the core therefore does not rise, and only the die around the core
-shrinks (runs/r11).
+The outlines are rounded to the 1 nm grid. No pin and no macro of the base lies in its north margin, so the reduced
+outline keeps every pin where it is. West, south and east pins keep their order and coordinates from the south-west
+origin.
 
-No pin and no macro lies in the keep-out at either level, in the base outline too, so the reduced outline keeps every
-pin and macro in place. West, south and east pins keep their order and coordinates from the south-west origin. The
-reduced outline is reimplemented from the frozen signed-off netlist, proved equivalent and held to the same limits.
+The reduced outline keeps the whole margin at both levels and gives up 16 rows of the core instead. Above the slices
+the margin is the top's only east-west routing path, because the slices block M1 to M6 below it and M7 runs
+north-south. A first reduced layout kept the base's rows and left 2.1 um there, and its top's detailed route still
+had 436 markers after ten passes (runs/r15). The slice's banks stand directly under its margin, so in the reduced
+slice they follow the rows 4.32 um down. The top's memories and slices keep their places. The reduced outline is
+reimplemented from the frozen signed-off netlist, proved equivalent and held to the same limits.
 
 Pins and layers
 ~~~~~~~~~~~~~~~

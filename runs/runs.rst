@@ -36,6 +36,11 @@ r14   kernite_pca  sign-off     +54.6 ps         0              +6.1 ps 0       
 r14   kernite_pca  sign-off     +52.8 ps         0              +6.5 ps 0       0          70.1% 26,190, 115,260 um2 (sign-off, r14b)
 r15   kernite_pca  placement    +79.2 ps         0              -       -       -          67.9% 22,668, 112,955 um2 (reduced)
 r15   kernite_pca  global route +16.4 ps         0              -2.7 ps 0       -          68.2% 26,507, 112,955 um2 (reduced)
+r16   kernite_pca  sign-off     +58.8 ps         0              +5.4 ps 0       0          70.1% 26,203, 115,260 um2 (sign-off, r16a)
+r16   kernite_pca  sign-off     +54.8 ps         0              +6.3 ps 0       0          70.1% 26,280, 115,260 um2 (sign-off, r16b)
+r17   pca_slice    sign-off     +2.6 ps          0              +7.0 ps 0       0          52.8% 28,692, 17,521 um2 (reduced)
+r17   kernite_pca  placement    +66.1 ps         0              -       -       -          69.2% 22,308, 112,955 um2 (reduced)
+r17   kernite_pca  global route -18.0 ps         -154.2 ps      -11 ps  0       -          69.5% 25,858, 112,955 um2 (reduced)
 ===== ============ ============ ================ ============== ======= ======= ========== ===== ===================================
 
 r04's top also misses ``clk_bus`` by 47.8 ps on one endpoint, and r06's by 116.7 ps on 270 (stage-2 registers out of
@@ -43,4 +48,5 @@ their fence). r05's DRC count is the deck's markers in rules that stock blocks d
 19,877 markers, all from patches lost before the database was written. r01 is the LANES sizing, r03 the function
 checks and r13 the LANES 5 rate. r06's routed figures came from an extraction that annotated the two corners
 inconsistently (r08). r12's top fails sign-off only in ``electrical`` (47 pins over their slew limit), r14's on 3 pins (348 ps at worst).
-r15's reduced top was still in detailed routing at the end of its record.
+r15's reduced top was still in detailed routing at the end of its record. r16b is the first run in which the top
+says SIGNOFF PASS, and r17's reduced slice is signed off with its rows given up.

@@ -1,19 +1,19 @@
 name,figure,value
 kernite_pca,bench_prune_stall_symbol_cycles,256
 kernite_pca,bench_symbol_cycles,256
-kernite_pca,cell_area_um2,4113.85
+kernite_pca,cell_area_um2,4137.85
 kernite_pca,core_area_um2,111248
 kernite_pca,die_area_um2,115260
 kernite_pca,excepted_endpoints,218
 kernite_pca,exceptions,14
-kernite_pca,hold_slack_ns,0.006478
+kernite_pca,hold_slack_ns,0.006301
 kernite_pca,max_delays_ns,1.96025
 kernite_pca,period_ns,0.943
 kernite_pca,power_mw,183.21
-kernite_pca,setup_slack_ns,0.052804
+kernite_pca,setup_slack_ns,0.05475
 kernite_pca,synth_cells,20066
 kernite_pca,timed_endpoints,22425
-kernite_pca,wire_length_um,422856
+kernite_pca,wire_length_um,423109
 pca_slice,bench_prune_stall_symbol_cycles,256
 pca_slice,bench_symbol_cycles,256
 pca_slice,cell_area_um2,4392.53
@@ -30,15 +30,15 @@ pca_slice,timed_endpoints,23350
 pca_slice,wire_length_um,141168
 pca_slice_reduced,bench_prune_stall_symbol_cycles,256
 pca_slice_reduced,bench_symbol_cycles,256
-pca_slice_reduced,cell_area_um2,4459.03
-pca_slice_reduced,core_area_um2,17047.8
+pca_slice_reduced,cell_area_um2,4447.38
+pca_slice_reduced,core_area_um2,16534.2
 pca_slice_reduced,die_area_um2,17520.8
 pca_slice_reduced,excepted_endpoints,42
 pca_slice_reduced,exceptions,6
-pca_slice_reduced,hold_slack_ns,0.005909
+pca_slice_reduced,hold_slack_ns,0.006962
 pca_slice_reduced,period_ns,0.943
-pca_slice_reduced,power_mw,39.1702
-pca_slice_reduced,setup_slack_ns,0.015311
+pca_slice_reduced,power_mw,39.1738
+pca_slice_reduced,setup_slack_ns,0.002566
 pca_slice_reduced,synth_cells,25403
 pca_slice_reduced,timed_endpoints,23350
-pca_slice_reduced,wire_length_um,142053
+pca_slice_reduced,wire_length_um,149902

@@ -6,14 +6,14 @@ to that hypothesis's sums. At the end of a coherent window each slice reports th
 the top keeps the best hypotheses and refills the rest from a candidate table. It is built in ASAP7 at 1.06 GHz as
 four hardened slices (`pca_slice`) under a top (`kernite_pca`).
 
-![kernite_pca routed, run r14](runs/kernite_pca_final.png)
+![kernite_pca routed, run r16](runs/kernite_pca_final.png)
 
-The design is **not signed off**. The slice (`pca_slice`) says SIGNOFF PASS (runs/r12, again in runs/r14). The top
-(`kernite_pca`) passes every sign-off group but one in runs/r14: 3 pins read up to 348 ps of slew at SS against
-320 ps (signoff/pending), down from 47 pins at 589 ps in runs/r12. Setup (+52.8 ps), hold (+6.5 ps), clock slew and
-the IR drop (1.19% against 1.8%) of the top pass, and so do the project's own checks on the same databases, flat
-timing across both levels included. The reduced outline's slice says SIGNOFF PASS with its pins unmoved. Its top was
-laid out to global routing (runs/r15) but not signed off. Release 1.0 is not marked.
+The base outline is **signed off**: the slice (`pca_slice`) says SIGNOFF PASS (runs/r12, again in runs/r14) and the
+top (`kernite_pca`) says SIGNOFF PASS (runs/r16), with setup +54.8 ps, hold +6.3 ps, no slew over its limit and an
+IR drop of 1.19% against 1.8%. The project's own checks pass on the same databases, flat timing across both levels
+included. The reduced outline is **not signed off**. Its slice says SIGNOFF PASS with every pin unmoved (runs/r17),
+and its top was being laid out again at the end of runs/r17, after the cause of r15's unfinished route was found.
+Release 1.0 is not marked, because the reduced top has no sign-off yet.
 
 ## Targets and results
 
@@ -22,37 +22,36 @@ that the run was made from.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Core clock, SS | 943 ps | slice +11.0 ps, top +52.8 ps | r12, 53f3830 (slice); r14, fa86051 (top) |
-| Bus clock, SS | 1017.25 ps | top +282.8 ps (flow) | r14, fa86051 |
-| Hold, FF | 8 ps uncertainty | slice +6.4 ps, top +6.5 ps | r12, 53f3830 (slice); r14, fa86051 (top) |
-| Flat timing | both modes, SS and FF | passes with the top's wires stitched into the slices: func setup +11.0 ps (SS), hold +21.5 ps (SS) and +6.4 ps (FF); shift hold +30.4 ps (SS) and +6.5 ps (FF) | r14, fa86051 |
+| Core clock, SS | 943 ps | slice +11.0 ps, top +54.8 ps | r12, 53f3830 (slice); r16, c9f0837 (top) |
+| Bus clock, SS | 1017.25 ps | top +277.4 ps (flow) | r16, c9f0837 |
+| Hold, FF | 8 ps uncertainty | slice +6.4 ps, top +6.3 ps | r12, 53f3830 (slice); r16, c9f0837 (top) |
+| Flat timing | both modes, SS and FF | passes with the top's wires stitched into the slices: func setup +11.0 ps (SS), hold +21.9 ps (SS) and +6.3 ps (FF); shift hold +30.4 ps (SS) and +6.3 ps (FF) | r16, c9f0837 |
 | Throughput | 256 cycles a symbol | 256 (`workload`), 256 at a window length of 2 (`prune_stall`), at LANES 3, 4 and 5 | r13, 2781f59 |
 | Slice size | about 26,000 cells | 25,403 synthesised, 27,983 placed and routed | r12, 53f3830 |
-| Top size | about 20,450 cells | 20,066 synthesised, 26,190 placed and routed | r14, fa86051 |
+| Top size | about 20,450 cells | 20,066 synthesised, 26,280 placed and routed | r16, c9f0837 |
 | Macros | 6 a slice, 3 at the top (LANES = 3) | 27 | r01, 515e8c5 |
-| SLVT share | at most 25% | slice 0.45%, top 0.08% | r14, fa86051 |
+| SLVT share | at most 25% | slice 0.45%, top 0.08% | r16, c9f0837 |
 | Slice utilization | 51% at RTL freeze | 50.87%, slice 120 x 150.39 um, top 526 x 219.126 um | r12, 53f3830 |
 | Channels between slices | at most 12 um | 8.016 um, and 10.944 / 11.008 um to the west and east edges | r12, 53f3830 |
-| Scan chains | at most 280 flops, one clock | 105 chains shift in simulation of the final netlists, longest 266 | r14, fa86051 |
+| Scan chains | at most 280 flops, one clock | 105 chains shift in simulation of the final netlists, longest 266 | r16, c9f0837 |
 | Function checks | bench, coverage, mutants | pass at both levels | r12, 2781f59 |
 | DRC, LVS | see the specification | both levels pass | r12, 53f3830 |
-| IR drop | slice 1.2%, top 1.8% | slice 0.159%, top 1.19% | r12, 53f3830 (slice); r14, fa86051 (top) |
-| Slew, capacitance | Liberty and SDC limits, 320 ps at the slices' inputs | slice: none over; top: 3 pins over 320 ps, worst 348 ps (signoff/pending) | r14, fa86051 |
-| Clock slew | 60 ps at TT | slice 24.1 ps, top 48.8 ps | r12, 53f3830 (slice); r14, fa86051 (top) |
-| Power, TT | - | slice 39.08 mW, top 183.2 mW with four slices | r14, fa86051 |
-| Reduced outline, slice | strip given up, no moved pin | 120 x 146.007 um, 50.87%, frozen pins and pin order pass, SIGNOFF PASS | r12, 986d921 |
+| IR drop | slice 1.2%, top 1.8% | slice 0.159%, top 1.19% | r12, 53f3830 (slice); r16, c9f0837 (top) |
+| Slew, capacitance | Liberty and SDC limits, 320 ps at the slices' inputs | none over at either level; worst slew of the top 282.3 ps at SS | r12, 53f3830 (slice); r16, c9f0837 (top) |
+| Clock slew | 60 ps at TT | slice 24.1 ps, top 48.9 ps | r12, 53f3830 (slice); r16, c9f0837 (top) |
+| Power, TT | - | slice 39.08 mW, top 183.2 mW with four slices | r16, c9f0837 |
+| Reduced outline, slice | strip given up, no moved pin, at most 56% | 120 x 146.007 um, 16 rows fewer, 52.77%, setup +2.6 ps, hold +7.0 ps, frozen pins and pin order pass, SIGNOFF PASS | r17, 8fa6928 |
 | Reduced outline, top | the same | 526 x 214.743 um, 67.9% at placement, global route +16.4 ps with no overflow; not signed off | r15, dd8d4a4 |
 
 ## Closed and open
 
 Closed: the specifications, the reference model, the RTL of both levels, the testbench, the flow from synthesis to
-GDS with an ECO stage, the slice's sign-off in both outlines, the top's setup, hold, clock slew and IR drop, and
-flat timing across both levels.
+GDS with an ECO stage, sign-off of both levels of the base outline with the project's checks on the same databases,
+and the reduced slice's sign-off.
 
 Open:
-- the top's slew on 3 pins (signoff/pending, runs/r14): stretches of about 140 um across slice 0 that start at a
-  weak placement buffer in a channel;
-- the reduced outline's top beyond global routing, the hand-off views of the reduced outline, and release 1.0;
+- the reduced outline's top: laid out again with the north margin kept (runs/r17), but not through its ECO and
+  sign-off yet, and so the hand-off views of the reduced top and release 1.0;
 - at LANES = 5 the top exceeds its planned size and the slice's chains their length (runs/r13).
 
 ## Documents
@@ -75,9 +74,10 @@ which pins 12 threads (the release run of runs/r12 used them). Build outputs go 
 
 The reduced outline, which gives the northern strip to the RF front-end block, is built by `make signoff-reduced`.
 It lays out each level again as `LEVEL_reduced` (build/LEVEL_reduced, the same stage targets) from the base build's
-signed-off netlist, with the pins, macros and scan chains of the base's final database, then runs the sign-off
-command on signoff/pca_slice_reduced.toml and signoff/kernite_pca_reduced.toml and the project's checks with
-`OUTLINE=reduced`. `make views-reduced` writes the reduced slice's LEF and Liberty views.
+signed-off netlist, with the pins and scan chains of the base's final database. Each level keeps its north margin
+and gives up 16 rows, so the slice's banks follow its rows down and every other macro keeps its place. It then runs
+the sign-off command on signoff/pca_slice_reduced.toml and signoff/kernite_pca_reduced.toml and the project's checks
+with `OUTLINE=reduced`. `make views-reduced` writes the reduced slice's LEF and Liberty views.
 
 Tools that the project needs, all from the machine's image: `signoff` (the project's sign-off command), OpenROAD
 and OpenSTA, Yosys with read_slang, Verilator, Icarus Verilog, KLayout, and the ASAP7 platform of
