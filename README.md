@@ -41,7 +41,7 @@ that the run was made from.
 | Clock slew | 60 ps at TT | slice 24.1 ps, top 48.9 ps | r12, 53f3830 (slice); r16, c9f0837 (top) |
 | Power, TT | - | slice 39.08 mW, top 183.2 mW with four slices | r16, c9f0837 |
 | Reduced outline, slice | strip given up, no moved pin, at most 56% | 120 x 146.007 um, 16 rows fewer, 52.77%, setup +2.6 ps, hold +7.0 ps, frozen pins and pin order pass, SIGNOFF PASS | r17, 8fa6928 |
-| Reduced outline, top | the same | 526 x 214.743 um, 67.9% at placement, global route +16.4 ps with no overflow; not signed off | r15, dd8d4a4 |
+| Reduced outline, top | the same | 526 x 214.743 um, 16 rows fewer, 69.2% at placement, global route -18.0 ps (for the ECO) with no overflow, detailed route converging; not signed off | r17, a20c5bd |
 
 ## Closed and open
 
