@@ -2,8 +2,8 @@ r17: the reduced outline keeps its north margin
 ===============================================
 
 r15 laid the reduced top out to detailed routing, which did not converge. This run found the cause, changed the
-reduced floorplan of both levels and laid them out again (12 threads, scratch build, commits 7cc3077 to a20c5bd), the
-slice to sign-off.
+reduced floorplan of both levels and laid them out again (12 threads, scratch build, commits 7cc3077 to a20c5bd): the
+slice to sign-off and the top through detailed routing.
 
 Cause
 -----
@@ -100,5 +100,9 @@ Build        Markers
 ============ ========================================================
 base (r12)   10,265; 2,023; 1,294; 55; 9; 9; 0
 r15          13,522; 4,139; 3,259; 1,013; 851; 703; 579; 491; 474; 436
-r17          11,203; 2,528; 1,918
+r17          11,203; 2,528; 1,918; 134; 47; 34; 15; 15; 0
 ============ ========================================================
+
+The route closed with no marker after nine passes in 1 h 42 min, against seven passes for the base. Its later passes
+ran on one thread for 7 to 13 minutes each, so a small region stayed hard to the end. The top's ECO was started on
+this database at the end of the record, so the reduced top has no GDS or sign-off yet.
