@@ -37,17 +37,17 @@ proc layer_number {name} {
 }
 
 # TARGETS
-# From the specification: chains of at most 280 flops, a north strip of 2% of
-# the top's height plus 2 um at every level, partition utilization 51% at RTL freeze, channels
-# between partitions at most 12 um. The reduced outline has given up the strip
-# and keeps the 2 um, and its utilization may rise to 56%.
+# From the specification: chains of at most 280 flops, a north margin of 2% of
+# the top's height plus 2 um at every level and in both outlines, partition
+# utilization 51% at RTL freeze, channels between partitions at most 12 um. The
+# reduced outline gives up rows instead of its margin, and its utilization may
+# rise to 56%.
 set chain_limit 280
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set strip_target [expr {0.02 * $top_die_height + 2.0}]
 set utilization_target(pca_slice) {49.0 53.0}
 if {$outline eq "reduced"} {
-  set strip_target [expr {$strip_target - $outline_strip}]
   set utilization_target(pca_slice) {49.0 56.0}
 }
 set strip_bottom [expr {[um [$die yMax]] - $strip_target}]
@@ -108,17 +108,24 @@ foreach inst [$block getInsts] {
 expect {[llength $in_strip] == 0} \
   "no instance above y = [format %.2f $strip_bottom] um ([llength $in_strip] found: [lrange $in_strip 0 2])"
 
+# Pins keep the base's coordinates, so in the reduced outline they stay out of
+# the 2 um that the base kept beyond the strip, not out of the whole margin.
+set pin_strip_bottom $strip_bottom
+if {$outline eq "reduced"} {
+  set pin_strip_bottom [expr {$strip_bottom + $outline_strip}]
+}
 set pins_in_strip {}
 foreach bterm [$block getBTerms] {
   foreach pin [$bterm getBPins] {
     foreach box [$pin getBoxes] {
-      if {[$bterm getSigType] ni {POWER GROUND} && [um [$box yMax]] > $strip_bottom} {
+      if {[$bterm getSigType] ni {POWER GROUND} && [um [$box yMax]] > $pin_strip_bottom} {
         lappend pins_in_strip [$bterm getName]
       }
     }
   }
 }
-expect {[llength $pins_in_strip] == 0} "no pin in the north strip ([llength $pins_in_strip] found)"
+expect {[llength $pins_in_strip] == 0} \
+  [format "no pin above y = %.2f um (%d found)" $pin_strip_bottom [llength $pins_in_strip]]
 
 # MACROS
 set macros {}
@@ -301,8 +308,10 @@ if {$level eq "kernite_pca"} {
 }
 
 # MACROS AND DIE OF THE BASE
-# In the reduced outline every macro keeps its place in the base's final
-# database. Its pins are compared with the base's by the frozen pins check of
+# In the reduced outline the core gives up whole rows below the kept margin.
+# Every macro keeps its x and orientation in the base's final database, and
+# its height there or that height lowered by the rows given up, as the slice's
+# banks are. Its pins are compared with the base's by the frozen pins check of
 # the reduced outline's sign-off configuration, not here.
 if {$outline eq "reduced"} {
   if {![file exists $base_database]} {
@@ -312,25 +321,40 @@ if {$outline eq "reduced"} {
     set base_db [odb::dbDatabase_create]
     odb::read_db $base_db $base_database
     set base_block [[$base_db getChip] getBlock]
+    set rows_given_up [expr {[[$base_block getCoreArea] yMax] - [$core yMax]}]
     set macros_moved {}
+    set macros_lowered 0
     foreach base_inst [$base_block getInsts] {
       if {[[$base_inst getMaster] isBlock]} {
         set inst [$block findInst [$base_inst getName]]
-        if {$inst eq "NULL" || [$inst getOrient] ne [$base_inst getOrient] ||
-            [$inst getLocation] ne [$base_inst getLocation]} {
+        if {$inst eq "NULL"} {
+          lappend macros_moved [$base_inst getName]
+          continue
+        }
+        lassign [$base_inst getLocation] base_x base_y
+        lassign [$inst getLocation] x y
+        if {$y == $base_y - $rows_given_up && $rows_given_up > 0} {
+          incr macros_lowered
+        } elseif {$y != $base_y} {
+          lappend macros_moved [$base_inst getName]
+        }
+        if {$x != $base_x || [$inst getOrient] ne [$base_inst getOrient]} {
           lappend macros_moved [$base_inst getName]
         }
       }
     }
     expect {[llength $macros_moved] == 0} \
-      "[llength $macros] macros, each where the base has it ([llength $macros_moved] moved)"
+      [format "%d macros at the base's x and orientation, %d lowered with the rows by %.2f um (%d elsewhere)" \
+        [llength $macros] $macros_lowered [um $rows_given_up] [llength $macros_moved]]
     set base_die [$base_block getDieArea]
     set given_up [um [expr {[$base_die yMax] - [$die yMax]}]]
     expect {[$die dx] == [$base_die dx] && $given_up >= $outline_strip && $given_up < $outline_strip + 0.001} \
       [format "die %.3f x %.3f um gives up %.3f um of the base's height, the strip is %.5f um" \
         [um [$die dx]] [um [$die dy]] $given_up $outline_strip]
-    expect {[$core yMax] == [[$base_block getCoreArea] yMax]} \
-      [format "core north edge at %.3f um as in the base" [um [$core yMax]]]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    expect {$rows_given_up >= 0 && $rows_given_up % $row_height == 0} \
+      [format "core north edge at %.3f um, %d whole rows below the base's" [um [$core yMax]] \
+        [expr {$rows_given_up / $row_height}]]
   }
 }
 
