@@ -35,7 +35,11 @@ Each level now keeps its whole north margin (6.383 um) in the reduced outline an
 instead (flow/lib/config.tcl). The slice's banks stand directly under its margin, so where a macro that stood inside
 the base's core reaches above the new rows, the level's own macro plan stands, which follows the rows: the slice's
 six banks moved 4.32 um down. Every pin, and the top's slices and memories, keep the base's coordinates, and the
-floorplan stage checks them against the base's database.
+floorplan stage checks them against the base's database. The project's floorplan check (scripts/check_floorplan.tcl)
+follows the same rule for the reduced outline: the whole margin kept, whole rows given up, every macro at the base's
+x and orientation and at its height or lowered with the rows, and no pin in the 2 um that the base kept beyond the
+strip. It passes on both reduced levels and both base levels of this run, and fails on a copy of the reduced slice
+with one bank moved 0.96 um.
 
 Slice
 -----
