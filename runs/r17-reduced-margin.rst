@@ -108,5 +108,18 @@ r17          11,203; 2,528; 1,918; 134; 47; 34; 15; 15; 0
 ============ ========================================================
 
 The route closed with no marker after nine passes in 1 h 42 min, against seven passes for the base. Its later passes
-ran on one thread for 7 to 13 minutes each, so a small region stayed hard to the end. The top's ECO was started on
-this database at the end of the record, so the reduced top has no GDS or sign-off yet.
+ran on one thread for 7 to 13 minutes each, so a small region stayed hard to the end.
+
+The top's ECO ran on this database at commit a20c5bd::
+
+    eco: 62 hold endpoints below 0 ps, 45 slew or capacitance violations, 0 nets with router markers
+    eco: 86 load pins beyond 140 um of wire across a slice
+    eco: 232 load pins on 175 nets, 532 buffers along routed wires (19 beside a driver) and 6 for groups of loads
+    eco: 380 hold endpoints mended with 463 buffers
+    eco: 53 slice input pins below 30 ps of hold
+    eco: 0 functional setup endpoints below 0 ps after repair
+    eco: 1062 cells added
+
+Its detailed route had 11,985, 2,902, 2,166, 143, 12, 11 and 11 markers after its first seven passes when this record
+ended, so the reduced top has no GDS or sign-off yet. The ECO mends more hold here than on the base top (380
+endpoints against 106), after the global route's -11.3 ps.
