@@ -273,6 +273,9 @@ check-floorplan-broken: build/pca_slice/broken.odb
 # inside the target). A verdict other than PASS is reported, and the target
 # fails at the end if any step failed.
 SIGNOFF_JOBS ?= 8
+# SIGNOFF_FLAGS=--release applies the release bars (nothing may be open);
+# --record adds the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 SIGNOFF_LEVEL_JOBS_pca_slice ?= 4
 SIGNOFF_LEVEL_JOBS_pca_slice_reduced ?= 4
 
@@ -281,7 +284,7 @@ define signoff_level_rule
 .PHONY: signoff-run-$(1)
 signoff-run-$(1): $(2)
 	@signoff run signoff/$(1).toml -j $$(or $$(SIGNOFF_LEVEL_JOBS_$(1)),$$(SIGNOFF_JOBS)) \
-		> build/signoff_$(1).log 2>&1 || true
+		$$(SIGNOFF_FLAGS) > build/signoff_$(1).log 2>&1 || true
 	@echo "$(1): $$$$(tail -1 build/signoff_$(1).log)"
 endef
 $(eval $(call signoff_level_rule,pca_slice,final-pca_slice))
