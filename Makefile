@@ -273,8 +273,10 @@ check-floorplan-broken: build/pca_slice/broken.odb
 # inside the target). A verdict other than PASS is reported, and the target
 # fails at the end if any step failed.
 SIGNOFF_JOBS ?= 8
-# SIGNOFF_FLAGS=--release applies the release bars (nothing may be open);
-# --record adds the run's figures to runs/signoff.csv.
+# SIGNOFF_FLAGS=--record adds each run's figures to runs/signoff.csv. A release
+# is a second run, SIGNOFF_FLAGS=--release, which applies the release bars
+# (nothing may be open) and compares the figures with that record; the sign-off
+# command refuses both flags in one run.
 SIGNOFF_FLAGS ?=
 SIGNOFF_LEVEL_JOBS_pca_slice ?= 4
 SIGNOFF_LEVEL_JOBS_pca_slice_reduced ?= 4

@@ -71,8 +71,9 @@ steps. `make signoff` builds both levels to GDS and runs the sign-off command on
 (`make checks checks-broken`, scripts/checks.mk); it takes hours. The stage targets (`synth-`, `floorplan-`,
 `place-`, `cts-`, `groute-`, `route-`, `eco-`, `final-LEVEL`, `views`, `bumps`, `pictures`) are in the Makefile,
 which pins 12 threads (the release run of runs/r12 used them). Build outputs go to build/. The release run is
-`make signoff signoff-reduced SIGNOFF_FLAGS="--release --record"`: each sign-off then applies the release bars, under
-which nothing may be open, and adds its figures to runs/signoff.csv.
+`make signoff signoff-reduced SIGNOFF_FLAGS=--record`, which adds each level's figures to runs/signoff.csv, and then
+`signoff run signoff/LEVEL.toml --release` on each level, which applies the release bars (nothing may be open) and
+compares its figures with that record.
 
 The reduced outline, which gives the northern strip to the RF front-end block, is built by `make signoff-reduced`.
 It lays out each level again as `LEVEL_reduced` (build/LEVEL_reduced, the same stage targets) from the base build's
