@@ -142,12 +142,21 @@ ECO_FILES = $(CLOCK_FILES) flow/$(call base_level,$*)/eco.tcl $(ECO_LIBRARY_$(ca
 ECO_LIBRARY_kernite_pca := flow/lib/route_buffers.tcl
 ECO_LIBRARY_pca_slice := flow/lib/eco_setup.tcl
 
+# The reduced outline's ECO ends with a closing pass (flow/lib/closing.tcl),
+# which mends by rule what the reduced top of r17 failed at sign-off: port skew,
+# clock slew at TT and data slew at SS. The base levels, signed off without it
+# (r16), keep the ECO alone. A pass that fails leaves no eco.odb behind.
+CLOSING_FILES = $(if $(filter %_reduced,$*),flow/lib/closing.tcl flow/lib/route_buffers.tcl \
+	flow/lib/clock_tree.tcl)
+
 build/%/eco.stamp: build/%/route.odb flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/reports.tcl \
-		flow/lib/scan.tcl $$(ECO_FILES) $(FLOW_LIB) $$(VIEWS_$$*) FORCE
+		flow/lib/scan.tcl $$(ECO_FILES) $$(CLOSING_FILES) $(FLOW_LIB) $$(VIEWS_$$*) FORCE
 	$(update_stamp)
 
 build/%/eco.odb: build/%/eco.stamp
 	$(call run_stage,eco,$(OPENROAD) flow/lib/eco.tcl)
+	$(if $(CLOSING_FILES),@mv $@ build/$*/eco_before_closing.odb)
+	$(if $(CLOSING_FILES),$(call run_stage,closing,$(OPENROAD) flow/lib/closing.tcl))
 
 # FILL, FINAL DATABASE AND DEF
 build/%/final.stamp: build/%/eco.odb flow/lib/final.tcl flow/lib/extract.tcl flow/lib/reports.tcl \
@@ -180,7 +189,7 @@ bumps: build/kernite_pca/power.odb scripts/bump_sources.tcl
 runs/%_final.png: build/%/final.odb scripts/dump_layout.tcl scripts/render_layout.py
 	ODB=build/$*/final.odb OUT=build/$*/layout_boxes.txt $(OPENROAD) scripts/dump_layout.tcl > /dev/null
 	klayout -zz -r scripts/render_layout.py -rd boxes=build/$*/layout_boxes.txt -rd out=$@ \
-		-rd width=$(if $(filter kernite_pca,$*),700,300)
+		-rd width=$(if $(filter kernite_pca%,$*),700,300)
 
 pictures: $(foreach level,$(LEVELS),runs/$(level)_final.png)
 
