@@ -156,7 +156,8 @@ build/%/eco.stamp: build/%/route.odb flow/lib/eco.tcl flow/lib/extract.tcl flow/
 build/%/eco.odb: build/%/eco.stamp
 	$(call run_stage,eco,$(OPENROAD) flow/lib/eco.tcl)
 	$(if $(CLOSING_FILES),@mv $@ build/$*/eco_before_closing.odb)
-	$(if $(CLOSING_FILES),$(call run_stage,closing,$(OPENROAD) flow/lib/closing.tcl))
+	$(if $(CLOSING_FILES),$(call run_stage,closing,CLOSING_STEP=find $(OPENROAD) flow/lib/closing.tcl))
+	$(if $(CLOSING_FILES),$(call run_stage,closing_route,CLOSING_STEP=route $(OPENROAD) flow/lib/closing.tcl))
 
 # FILL, FINAL DATABASE AND DEF
 build/%/final.stamp: build/%/eco.odb flow/lib/final.tcl flow/lib/extract.tcl flow/lib/reports.tcl \

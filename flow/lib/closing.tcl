@@ -16,6 +16,13 @@
 #   - data slew at SS: a load over the aim is buffered along its routed wire.
 # Only the nets whose pins change are routed again; the rest of the routing
 # stands. With nothing beyond an aim, the ECO's database passes on unchanged.
+#
+# Two sessions (CLOSING_STEP): "find" measures on extracted parasitics and
+# writes the edits, by name, to closing_edits.tcl; "route" applies them to the
+# ECO's database as read, routes and saves it. They are apart because
+# extraction alters the routed wires held in memory: a detailed route after it
+# in the same session read 422,446 markers at a fifth of its first pass on r17's
+# reduced top, where one from a fresh session read 125.
 
 source flow/lib/common.tcl
 source flow/lib/reports.tcl
@@ -45,10 +52,9 @@ set closing_buffer_cell BUFx12f_ASAP7_75t_L
 set closing_buffer_spacing_um 60
 set closing_buffer_longest_um 140
 
+set step $::env(CLOSING_STEP)
 load_stage eco_before_closing
 source flow/$level/clock.tcl
-extract_for_corners $out/closing_before.spef {slow fast}
-report_stage_timing closing_before
 
 # PORT REGISTERS
 # Registers of a clock at the end of a timed path from an input port, or at
@@ -163,6 +169,7 @@ proc clock_moves {clock inst current reach_um} {
   return $moves
 }
 
+# Each mend_ procedure finds its items and records the edits that mend them.
 proc mend_port_skew {clock} {
   global closing_port_skew_share closing_reach_um
   set period [get_property [get_clocks $clock] period]
@@ -206,8 +213,7 @@ proc mend_port_skew {clock} {
       fail "no net of $clock within $closing_reach_um um brings the port registers of $name closer to the mean"
     }
     lassign $best net shift left rank
-    $input disconnect
-    $input connect $net
+    lappend ::closing_edits [list closing_connect $name [[$input getMTerm] getName] [$net getName]]
     incr moved
     puts [format "closing: %s (%d port registers %+.1f ps off the mean) moved from %s to %s, %+.1f ps" \
       $name [llength $group_offsets] $offset [$current getName] [$net getName] $shift]
@@ -256,18 +262,14 @@ proc mend_clock_slew {} {
     }
     if {$best ne {} && abs([lindex $best 1]) <= $closing_clock_move_ps} {
       lassign $best net change
-      $iterm disconnect
-      $iterm connect $net
+      lappend ::closing_edits [list closing_connect [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
       puts [format "closing: %s moved from %s to %s, %+.1f ps at the driver against its arrival" \
         [get_full_name $pin] [$current getName] [$net getName] $change]
       continue
     }
-    insert_buffer -buffer_cell $closing_clock_buffer_cell -load_pins [list $pin] \
-      -buffer_name closing_clock_$index -net_name closing_clock_net_$index
-    set net [$iterm getNet]
-    $net setSigType CLOCK
-    puts [format "closing: %s buffered by %s on %s (the nearest move changed its arrival by %s)" \
-      [get_full_name $pin] [[[net_driver $net] getInst] getName] [$current getName] \
+    lappend ::closing_edits [list closing_clock_buffer [$inst getName] [[$iterm getMTerm] getName] $index]
+    puts [format "closing: %s to be buffered on %s (the nearest move changed its arrival by %s)" \
+      [get_full_name $pin] [$current getName] \
       [expr {$best eq {} ? "-" : [format "%+.1f ps" [lindex $best 1]]}]]
     incr index
   }
@@ -285,15 +287,36 @@ proc mend_data_slew {} {
     }
   }
   puts "closing: [llength $pins] data load pins over $closing_data_slew_ps ps at SS"
-  set obstacles [placement_obstacles [dbu 1.0]]
-  set ::route_head_buffer_count 0
-  set added 0
   foreach pin $pins {
-    incr added [llength [buffer_load_along_route $pin $closing_buffer_cell $closing_buffer_spacing_um \
-      $closing_buffer_longest_um 10 $obstacles closing_slew]]
+    set iterm [sta::sta_to_db_pin $pin]
+    lappend ::closing_edits [list closing_route_buffers [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
   }
-  puts "closing: $added buffers along routed wires ($::route_head_buffer_count beside a driver)"
   return [llength $pins]
+}
+
+# THE EDITS, applied in the route step
+proc closing_connect {inst_name pin_name net_name} {
+  set iterm [[[block] findInst $inst_name] findITerm $pin_name]
+  $iterm disconnect
+  $iterm connect [[block] findNet $net_name]
+}
+
+proc closing_clock_buffer {inst_name pin_name index} {
+  global closing_clock_buffer_cell
+  set iterm [[[block] findInst $inst_name] findITerm $pin_name]
+  insert_buffer -buffer_cell $closing_clock_buffer_cell -load_pins [list [sta_pin $iterm]] \
+    -buffer_name closing_clock_$index -net_name closing_clock_net_$index
+  set net [$iterm getNet]
+  $net setSigType CLOCK
+  puts "closing: $inst_name/$pin_name buffered by [[[net_driver $net] getInst] getName]"
+}
+
+proc closing_route_buffers {inst_name pin_name} {
+  global closing_buffer_cell closing_buffer_spacing_um closing_buffer_longest_um
+  set iterm [[[block] findInst $inst_name] findITerm $pin_name]
+  set added [buffer_load_along_route [sta_pin $iterm] $closing_buffer_cell $closing_buffer_spacing_um \
+    $closing_buffer_longest_um 10 $::closing_obstacles closing_slew]
+  puts "closing: $inst_name/$pin_name buffered along its wire by [llength $added]"
 }
 
 # Each net's pins, to find the nets that the edits change
@@ -309,7 +332,31 @@ proc net_pins {} {
   return $pins
 }
 
-# EDITS
+# FIND
+if {$step eq "find"} {
+  extract_for_corners $out/closing_before.spef {slow fast}
+  report_stage_timing closing_before
+  set ::closing_edits {}
+  set items 0
+  foreach clock [lmap clock [all_clocks] {get_name $clock}] {
+    incr items [mend_port_skew $clock]
+  }
+  incr items [mend_clock_slew]
+  incr items [mend_data_slew]
+  set handle [open $out/closing_edits.tcl w]
+  puts $handle "# Written by flow/lib/closing.tcl (find step): the closing pass's edits"
+  foreach edit $::closing_edits {
+    puts $handle $edit
+  }
+  close $handle
+  puts "closing: $items items beyond an aim, [llength $::closing_edits] edits written"
+  exit
+}
+
+# ROUTE
+if {$step ne "route"} {
+  fail "CLOSING_STEP is find or route, not $step"
+}
 set before [net_pins]
 set standing {}
 foreach inst [[block] getInsts] {
@@ -317,19 +364,12 @@ foreach inst [[block] getInsts] {
 }
 set_global_routing_layer_adjustment [join $routing_layers -] $route_adjustment
 global_route -start_incremental
-
-set edits 0
-foreach clock [lmap clock [all_clocks] {get_name $clock}] {
-  incr edits [mend_port_skew $clock]
-}
-incr edits [mend_clock_slew]
-incr edits [mend_data_slew]
-
-# CLOSING_DRY=1 prints the edits and writes nothing.
-if {[info exists ::env(CLOSING_DRY)]} {
-  puts "closing: $edits items found, nothing written"
-  exit
-}
+set ::closing_obstacles [placement_obstacles [dbu 1.0]]
+set ::route_head_buffer_count 0
+set handle [open $out/closing_edits.tcl]
+set edits [llength [lsearch -all -regexp [split [read $handle] \n] {^closing_}]]
+close $handle
+source $out/closing_edits.tcl
 if {$edits == 0} {
   file copy -force $out/eco_before_closing.odb $out/eco.odb
   puts "closing: nothing beyond an aim, the ECO's database stands"
@@ -365,7 +405,7 @@ foreach net [[block] getNets] {
   }
   incr touched
 }
-puts "closing: $edits items mended, $touched nets routed again"
+puts "closing: $edits edits applied, $touched nets routed again"
 global_route -end_incremental -congestion_report_file $out/congestion_closing.rpt
 detailed_route -output_drc $out/closing_drc.rpt -droute_end_iter 64 -verbose 1
 set markers [detailed_route_num_drvs]
