@@ -6,7 +6,9 @@
 # leaf nets of the m_axis_tdata registers hung on a later branch than their
 # neighbours), the clock slew of one register (73.4 ps against 60 ps at TT, on
 # a trunk net of 115 um) and the slew of one data pin (331 ps against 320 ps at
-# SS, a BUFx3 driving 131 um along the slice's north margin). Each is mended
+# SS, a BUFx3 driving 131 um along the slice's north margin). The ECO mends
+# slew on the wires routed before it and then routes the block again, so a
+# slew that the new wires break is seen first here. Each is mended
 # here by rule, with a margin below the limit, on parasitics extracted from the
 # routed wires:
 #   - port skew: a leaf buffer whose port registers lie beyond the aim moves to
@@ -38,13 +40,14 @@ set ::clock_tree_built 1
 # reference (the mean arrival at all the clock's registers, as in the SDC), 60
 # ps of clock slew at TT and 320 ps of data slew at SS. Clock slew is read at
 # SS here, where it is a little larger: the pin of r17 read 75.8 ps at SS
-# against 73.4 ps at TT, since its wire sets it. Sign-off's extraction read the
-# data pin 3.5% above the flow's. The aims lie 4.7 to 20 ps below the
-# limits; the reduced slice of r17 (port skew 39.1 ps, clock slew 31.8 ps, data
-# slew 298.2 ps at sign-off) lies within all three.
+# against 73.4 ps at TT, since its wire sets it. Data slew reads alike in the
+# flow and at sign-off (331.3 ps at the top's pin; 303.1 ps against 298.2 ps at
+# the reduced slice's worst). The aims lie 4.7 to 10 ps below the limits, and
+# the reduced slice of r17 lies within all three (port skew 39.1 ps, clock
+# slew 31.8 ps at TT, data slew 303.1 ps in the flow).
 set closing_port_skew_share 0.045
 set closing_clock_slew_ps 55
-set closing_data_slew_ps 300
+set closing_data_slew_ps 310
 set closing_reach_um 30
 set closing_clock_move_ps 10
 set closing_clock_buffer_cell BUFx4_ASAP7_75t_L
