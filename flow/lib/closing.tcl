@@ -410,7 +410,51 @@ foreach net [[block] getNets] {
 }
 puts "closing: $edits edits applied, $touched nets routed again"
 global_route -end_incremental -congestion_report_file $out/congestion_closing.rpt
-detailed_route -output_drc $out/closing_drc.rpt -droute_end_iter 64 -verbose 1
+
+# r12's slew repair on the routed top stopped in its third pass with DRT-1231
+# (a pin without an access point) on nets that it had not touched. Such a net
+# loses its wires too, and the route runs again, at most twice.
+proc closing_detailed_route {} {
+  global out
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $out/closing_drc.rpt -droute_end_iter 64 -verbose 1} message]
+  set text [utl::teeStringEnd]
+  if {!$failed} {
+    return {}
+  }
+  set nets {}
+  foreach {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    set pin [string map {\\ ""} $pin]
+    set slash [string last / $pin]
+    set inst [[block] findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      fail "detailed route: $message; no instance for $pin"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    puts "closing: $pin has no access point, the wires of [$net getName] are removed"
+    lappend nets $net
+  }
+  if {[llength $nets] == 0} {
+    fail "detailed route: $message"
+  }
+  return $nets
+}
+
+for {set attempt 1} {1} {incr attempt} {
+  set stopped [closing_detailed_route]
+  if {[llength $stopped] == 0} {
+    break
+  }
+  if {$attempt == 3} {
+    fail "detailed route stopped three times on pins without an access point"
+  }
+  foreach net $stopped {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
 set markers [detailed_route_num_drvs]
 puts "route: $markers violations after the closing pass"
 if {$markers > 0} {
