@@ -78,9 +78,10 @@ compares its figures with that record.
 The reduced outline, which gives the northern strip to the RF front-end block, is built by `make signoff-reduced`.
 It lays out each level again as `LEVEL_reduced` (build/LEVEL_reduced, the same stage targets) from the base build's
 signed-off netlist, with the pins and scan chains of the base's final database. Each level keeps its north margin
-and gives up 16 rows, so the slice's banks follow its rows down and every other macro keeps its place. It then runs
-the sign-off command on signoff/pca_slice_reduced.toml and signoff/kernite_pca_reduced.toml and the project's checks
-with `OUTLINE=reduced`. `make views-reduced` writes the reduced slice's LEF and Liberty views.
+and gives up 16 rows, so the slice's banks follow its rows down and every other macro keeps its place. Its ECO stage
+ends with a closing pass (flow/lib/closing.tcl) that mends port skew, clock slew and data slew below sign-off's
+limits and routes only the nets that it changes (runs/r19). It then runs the sign-off command on
+signoff/pca_slice_reduced.toml and signoff/kernite_pca_reduced.toml and the project's checks with `OUTLINE=reduced`. `make views-reduced` writes the reduced slice's LEF and Liberty views.
 
 Tools that the project needs, all from the machine's image: `signoff` (the project's sign-off command), OpenROAD
 and OpenSTA, Yosys with read_slang, Verilator, Icarus Verilog, KLayout, and the ASAP7 platform of
