@@ -36,6 +36,23 @@ top's route that of r12 (10,265, 2,023, 1,294, 55, 9, 9 and 0 markers), and its 
 ::
 
     SIGNOFF PASS pca_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS kernite_pca: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The ``--record`` runs wrote the same figures to runs/signoff.csv as the committed record of r12 (slice) and r16b
+(top): the file was unchanged.
+
+======================== ======================== ========================
+Figure                   pca_slice                kernite_pca
+======================== ======================== ========================
+setup, SS                +11.0 ps                 +54.8 ps
+hold, FF                 +6.4 ps                  +6.3 ps
+worst slew, SS           -                        282.3 ps (limit 320)
+clock slew, TT           -                        48.9 ps (limit 60)
+port skew, SS            -                        29.9 ps clk_core, 43.4 ps clk_bus
+IR drop                  -                        1.19% VDD (8.35 mV), 0.98% VSS
+power, TT                39.08 mW                 183.2 mW
+cells                    27,983                   26,280
+======================== ======================== ========================
 
 The project's checks on the same databases:
 

@@ -79,3 +79,40 @@ Two attempts at the route failed before the pass took its final form:
   the same point. Extraction alters the routed wires held in memory, so the pass now runs in two sessions.
 - A first aim of 300 ps for data slew found nine scan-enable pins of the reduced slice at 300.4 to 303.1 ps, which
   sign-off reads at up to 298.2 ps. The aim became 310 ps, so that the signed-off slice is left alone.
+
+Route and result
+----------------
+
+The route step (commit 7a1aa2a) moved the four leaf buffers, put a ``BUFx4`` at each of the two clock pins and three
+``BUFx12f`` along the two data wires, and routed the 11 changed nets. The detailed router still passes over the
+whole die: its markers were 490, 365, 365, 7, 5, 5 and 0 after seven passes (57 minutes beside the sign-off runs
+of r18), against 11,985 after the first pass of the ECO's full route. On the new wires::
+
+    closing: after, clk_core port skew 37.2 ps
+    closing: after, clk_bus port skew 13.9 ps
+    closing: after, 0 register clock pins over 55 ps at SS
+    timing: closing clk_core setup wns 13.8 ps tns 0.0 ps (0 failing)
+    timing: closing clk_core hold wns -9.1 ps tns -9.1 ps (1 failing)
+
+The three items are mended, but the pass made a hold miss of its own: ``result_peak_metric[13]_reg``, whose clock
+pin read 67.1 ps at SS, got a ``BUFx4`` 76 um from its leaf buffer, and its clock now arrives 44 ps later through
+that buffer at FF. At TT the same pin reads under 60 ps (sign-off named only ``top_tap_credit_reg``), so it never
+needed a buffer: at SS its slew is 12% above TT, where the trunk-fed pin's is 3%.
+
+The pass was corrected (commit after 7a1aa2a, the closing record's last): the find step loads the typical corner and
+reads clock slew there, a pin over 55 ps moves only to a net within 10 ps of its arrival, and only a pin over the
+limit of 60 ps gets a buffer. Its find step on the same ECO database:
+
+::
+
+    closing: clk_core, 126 port registers, skew 49.7 ps (aim 42.4 ps)
+    closing: (the same four leaf buffers moved, -28.0 ps)
+    closing: 2 register clock pins over 55 ps at TT
+    closing: u_spine_stage_3/top_tap_credit_reg/CLK (73.4 ps) to be buffered on net17908
+             (the nearest move changed its arrival by +45.3 ps)
+    closing: result_peak_metric[13]_reg/CLK (55.5 ps) left, within the limit, with no move of 10 ps or less
+    closing: 2 data load pins over 310 ps at SS
+    closing: 8 items beyond an aim, 7 edits written
+
+It reads the trunk-fed pin at 73.4 ps at TT, as sign-off does. The corrected pass has not been routed yet, so the
+reduced top has no database without the hold miss and no SIGNOFF PASS.

@@ -13,8 +13,9 @@
 # routed wires:
 #   - port skew: a leaf buffer whose port registers lie beyond the aim moves to
 #     a nearby net of its clock whose driver arrival brings them back;
-#   - clock slew: a register clock pin over the aim moves to a nearby net of
-#     its clock with nearly its own arrival, or else gets a clock buffer;
+#   - clock slew at TT: a register clock pin over the aim moves to a nearby net
+#     of its clock with nearly its own arrival, or over the limit gets a clock
+#     buffer;
 #   - data slew at SS: a load over the aim is buffered along its routed wire.
 # Only the nets whose pins change are routed again; the rest of the routing
 # stands. With nothing beyond an aim, the ECO's database passes on unchanged.
@@ -39,14 +40,16 @@ set ::clock_tree_built 1
 # Sign-off allows 5% of the period between a port register and the port
 # reference (the mean arrival at all the clock's registers, as in the SDC), 60
 # ps of clock slew at TT and 320 ps of data slew at SS. Clock slew is read at
-# SS here, where it is a little larger: the pin of r17 read 75.8 ps at SS
-# against 73.4 ps at TT, since its wire sets it. Data slew reads alike in the
-# flow and at sign-off (331.3 ps at the top's pin; 303.1 ps against 298.2 ps at
-# the reduced slice's worst). The aims lie 4.7 to 10 ps below the limits, and
-# the reduced slice of r17 lies within all three (port skew 39.1 ps, clock
-# slew 31.8 ps at TT, data slew 303.1 ps in the flow).
+# TT as sign-off reads it: at SS one pin of r17 read 67.1 ps that read under
+# 60 ps at TT, and the BUFx4 that a first version put at it cost 9.1 ps of
+# hold. A clock pin over 55 ps moves to another net if one is near in arrival;
+# only a pin over 60 ps gets a buffer. Data slew reads alike in the flow and at
+# sign-off (331.3 ps at the top's pin; 303.1 ps against 298.2 ps at the reduced
+# slice's worst). The reduced slice of r17 lies within every aim (port skew
+# 39.1 ps, clock slew 31.8 ps at TT, data slew 303.1 ps in the flow).
 set closing_port_skew_share 0.045
 set closing_clock_slew_ps 55
+set closing_clock_limit_ps 60
 set closing_data_slew_ps 310
 set closing_reach_um 30
 set closing_clock_move_ps 10
@@ -55,8 +58,29 @@ set closing_buffer_cell BUFx12f_ASAP7_75t_L
 set closing_buffer_spacing_um 60
 set closing_buffer_longest_um 140
 
+# The find step loads the typical corner beside the flow's two, since sign-off
+# judges clock slew there.
 set step $::env(CLOSING_STEP)
-load_stage eco_before_closing
+if {$step eq "find"} {
+  read_db $out/eco_before_closing.odb
+  define_corners slow fast typical
+  foreach corner {slow fast typical} {
+    foreach lib [kit_libs $corner {L SL}] {
+      read_liberty -corner $corner $lib
+    }
+    foreach macro $memory_macros {
+      read_liberty -corner $corner [kit_macro_lib $macro]
+    }
+    foreach block $hardened_blocks {
+      read_liberty -corner $corner [level_build $block]/views/${block}_$corner.lib
+    }
+  }
+  apply_dont_use
+  read_flow_sdc
+  setup_parasitics
+} else {
+  load_stage eco_before_closing
+}
 source flow/$level/clock.tcl
 
 # PORT REGISTERS
@@ -224,30 +248,36 @@ proc mend_port_skew {clock} {
   return $moved
 }
 
-# Register clock pins over the clock slew aim at the slow corner
-proc clock_pins_over_slew {aim_ps} {
-  report_worst_slack -max > /dev/null
+# Register clock pins over a slew at the typical corner, each {pin slew}, read
+# from the violator report with that slew as the design's limit
+proc clock_pins_over_slew {limit_ps} {
+  set_max_transition $limit_ps [current_design]
+  set file $::out/closing_clock_slew.txt
+  report_check_types -max_slew -violators -scenes typical > $file
   set pins {}
-  foreach pin [get_pins [all_registers -clock_pins]] {
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    if {![is_register $inst]} {
+  set handle [open $file]
+  foreach line [split [read $handle] \n] {
+    if {![regexp {^(\S+/CLK)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)$} $line -> name slew]} {
       continue
     }
-    if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $aim_ps} {
-      lappend pins $pin
+    set pin [get_pins [string map {[ \[ ] \]} $name]]
+    if {[is_register [sta::sta_to_db_inst [get_cells -of_objects $pin]]]} {
+      lappend pins [list $pin $slew]
     }
   }
+  close $handle
   return $pins
 }
 
 # A pin moves only where that changes its arrival by little; otherwise a clock
 # buffer inserted at the pin gives it a sharp edge, a buffer's delay later.
 proc mend_clock_slew {} {
-  global closing_clock_slew_ps closing_reach_um closing_clock_move_ps closing_clock_buffer_cell
+  global closing_clock_slew_ps closing_clock_limit_ps closing_reach_um closing_clock_move_ps
   set pins [clock_pins_over_slew $closing_clock_slew_ps]
-  puts "closing: [llength $pins] register clock pins over $closing_clock_slew_ps ps at SS"
+  puts "closing: [llength $pins] register clock pins over $closing_clock_slew_ps ps at TT"
   set index 0
-  foreach pin $pins {
+  foreach entry $pins {
+    lassign $entry pin slew
     set iterm [sta::sta_to_db_pin $pin]
     set inst [$iterm getInst]
     set current [$iterm getNet]
@@ -266,13 +296,19 @@ proc mend_clock_slew {} {
     if {$best ne {} && abs([lindex $best 1]) <= $closing_clock_move_ps} {
       lassign $best net change
       lappend ::closing_edits [list closing_connect [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
-      puts [format "closing: %s moved from %s to %s, %+.1f ps at the driver against its arrival" \
-        [get_full_name $pin] [$current getName] [$net getName] $change]
+      puts [format "closing: %s (%.1f ps) moved from %s to %s, %+.1f ps at the driver against its arrival" \
+        [get_full_name $pin] $slew [$current getName] [$net getName] $change]
+      continue
+    }
+    # A buffer delays the register, so only a pin over the limit gets one.
+    if {$slew <= $closing_clock_limit_ps} {
+      puts [format "closing: %s (%.1f ps) left, within the limit, with no move of %.0f ps or less" \
+        [get_full_name $pin] $slew $closing_clock_move_ps]
       continue
     }
     lappend ::closing_edits [list closing_clock_buffer [$inst getName] [[$iterm getMTerm] getName] $index]
-    puts [format "closing: %s to be buffered on %s (the nearest move changed its arrival by %s)" \
-      [get_full_name $pin] [$current getName] \
+    puts [format "closing: %s (%.1f ps) to be buffered on %s (the nearest move changed its arrival by %s)" \
+      [get_full_name $pin] $slew [$current getName] \
       [expr {$best eq {} ? "-" : [format "%+.1f ps" [lindex $best 1]]}]]
     incr index
   }
@@ -337,7 +373,7 @@ proc net_pins {} {
 
 # FIND
 if {$step eq "find"} {
-  extract_for_corners $out/closing_before.spef {slow fast}
+  extract_for_corners $out/closing_before.spef {slow fast typical}
   report_stage_timing closing_before
   set ::closing_edits {}
   set items 0
@@ -472,5 +508,4 @@ foreach clock [lmap clock [all_clocks] {get_name $clock}] {
   lassign [port_skew $clock [port_registers $clock]] worst
   puts [format "closing: after, %s port skew %.1f ps" $clock $worst]
 }
-puts "closing: after, [llength [clock_pins_over_slew $closing_clock_slew_ps]] register clock pins over\
-  $closing_clock_slew_ps ps at SS"
+# Clock slew at TT is left to sign-off: this session has no typical corner.

@@ -11,7 +11,8 @@ four hardened slices (`pca_slice`) under a top (`kernite_pca`).
 The base outline is **signed off**: the slice (`pca_slice`) says SIGNOFF PASS (runs/r12, again in runs/r14) and the
 top (`kernite_pca`) says SIGNOFF PASS (runs/r16), with setup +54.8 ps, hold +6.3 ps, no slew over its limit and an
 IR drop of 1.19% against 1.8%. The project's own checks pass on the same databases, flat timing across both levels
-included. The reduced outline is **not signed off**. Its slice says SIGNOFF PASS with every pin unmoved (runs/r17),
+included. Both levels were built again from an empty build folder at 12 threads (runs/r18) and came out with the same
+figures, SIGNOFF PASS at both levels and every check passing. The reduced outline is **not signed off**. Its slice says SIGNOFF PASS with every pin unmoved (runs/r17),
 and its top, laid out again once the cause of r15's unfinished route was found, routes with no marker (runs/r17).
 Its ECO, GDS and sign-off are still to come. Release 1.0 is not marked, because the reduced top has no sign-off yet.
 
@@ -40,6 +41,7 @@ that the run was made from.
 | Slew, capacitance | Liberty and SDC limits, 320 ps at the slices' inputs | none over at either level; worst slew of the top 282.3 ps at SS | r12, 53f3830 (slice); r16, c9f0837 (top) |
 | Clock slew | 60 ps at TT | slice 24.1 ps, top 48.9 ps | r12, 53f3830 (slice); r16, c9f0837 (top) |
 | Power, TT | - | slice 39.08 mW, top 183.2 mW with four slices | r16, c9f0837 |
+| Base outline from an empty build | one `make signoff` | both levels SIGNOFF PASS with the figures above, project checks pass | r18, 2082f4d |
 | Reduced outline, slice | strip given up, no moved pin, at most 56% | 120 x 146.007 um, 16 rows fewer, 52.77%, setup +2.6 ps, hold +7.0 ps, frozen pins and pin order pass, SIGNOFF PASS | r17, 8fa6928 |
 | Reduced outline, top | the same | 526 x 214.743 um, 16 rows fewer, 69.2% at placement, global route -18.0 ps (for the ECO) with no overflow, detailed route with no marker after nine passes; not signed off | r17, a20c5bd |
 
