@@ -99,7 +99,7 @@ pin read 67.1 ps at SS, got a ``BUFx4`` 76 um from its leaf buffer, and its cloc
 that buffer at FF. At TT the same pin reads under 60 ps (sign-off named only ``top_tap_credit_reg``), so it never
 needed a buffer: at SS its slew is 12% above TT, where the trunk-fed pin's is 3%.
 
-The pass was corrected (commit after 7a1aa2a, the closing record's last): the find step loads the typical corner and
+The pass was corrected (commit 54af438): the find step loads the typical corner and
 reads clock slew there, a pin over 55 ps moves only to a net within 10 ps of its arrival, and only a pin over the
 limit of 60 ps gets a buffer. Its find step on the same ECO database:
 

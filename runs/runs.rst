@@ -41,6 +41,10 @@ r16   kernite_pca  sign-off     +54.8 ps         0              +6.3 ps 0       
 r17   pca_slice    sign-off     +2.6 ps          0              +7.0 ps 0       0          52.8% 28,692, 17,521 um2 (reduced)
 r17   kernite_pca  placement    +66.1 ps         0              -       -       -          69.2% 22,308, 112,955 um2 (reduced)
 r17   kernite_pca  global route -18.0 ps         -154.2 ps      -11 ps  0       -          69.5% 25,858, 112,955 um2 (reduced)
+r18   pca_slice    sign-off     +11.0 ps         0              +6.4 ps 0       0          50.9% 27,983, 18,047 um2 (sign-off)
+r18   kernite_pca  sign-off     +54.8 ps         0              +6.3 ps 0       0          70.1% 26,280, 115,260 um2 (sign-off)
+r19   kernite_pca  sign-off     +11.9 ps         0              +7.5 ps 0       0          69.7% 26,920, 112,955 um2 (sign-off, reduced, ECO)
+r19   kernite_pca  routed       +13.8 ps         0              -9.1 ps 0       0 (router) 69.7% 26,925, 112,955 um2 (reduced, closing)
 ===== ============ ============ ================ ============== ======= ======= ========== ===== ===================================
 
 r04's top also misses ``clk_bus`` by 47.8 ps on one endpoint, and r06's by 116.7 ps on 270 (stage-2 registers out of
@@ -49,4 +53,6 @@ their fence). r05's DRC count is the deck's markers in rules that stock blocks d
 checks and r13 the LANES 5 rate. r06's routed figures came from an extraction that annotated the two corners
 inconsistently (r08). r12's top fails sign-off only in ``electrical`` (47 pins over their slew limit), r14's on 3 pins (348 ps at worst).
 r15's reduced top was still in detailed routing at the end of its record. r16b is the first run in which the top
-says SIGNOFF PASS, and r17's reduced slice is signed off with its rows given up.
+says SIGNOFF PASS, and r17's reduced slice is signed off with its rows given up. r18 is the base outline from an empty
+build. r19's first reduced top fails sign-off in ``clocks`` and ``electrical`` only; its closing pass mends both and
+makes a hold miss of its own.

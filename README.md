@@ -12,9 +12,11 @@ The base outline is **signed off**: the slice (`pca_slice`) says SIGNOFF PASS (r
 top (`kernite_pca`) says SIGNOFF PASS (runs/r16), with setup +54.8 ps, hold +6.3 ps, no slew over its limit and an
 IR drop of 1.19% against 1.8%. The project's own checks pass on the same databases, flat timing across both levels
 included. Both levels were built again from an empty build folder at 12 threads (runs/r18) and came out with the same
-figures, SIGNOFF PASS at both levels and every check passing. The reduced outline is **not signed off**. Its slice says SIGNOFF PASS with every pin unmoved (runs/r17),
-and its top, laid out again once the cause of r15's unfinished route was found, routes with no marker (runs/r17).
-Its ECO, GDS and sign-off are still to come. Release 1.0 is not marked, because the reduced top has no sign-off yet.
+figures, SIGNOFF PASS at both levels and every check passing. The reduced outline is **not signed off**. Its slice says SIGNOFF PASS with every pin unmoved (runs/r17). Its top
+routes, and its first sign-off failed only on the skew of 21 port registers (49.1 ps against 47.2 ps), one register's
+clock slew and one data pin's slew (runs/r19). A closing pass at the end of the reduced outline's ECO mends all three,
+but its first version made a hold miss of 9.1 ps of its own; the corrected pass is written and its edits found, and
+its route, the reduced top's sign-off and release 1.0 are still to come.
 
 ## Targets and results
 
@@ -43,17 +45,19 @@ that the run was made from.
 | Power, TT | - | slice 39.08 mW, top 183.2 mW with four slices | r16, c9f0837 |
 | Base outline from an empty build | one `make signoff` | both levels SIGNOFF PASS with the figures above, project checks pass | r18, 2082f4d |
 | Reduced outline, slice | strip given up, no moved pin, at most 56% | 120 x 146.007 um, 16 rows fewer, 52.77%, setup +2.6 ps, hold +7.0 ps, frozen pins and pin order pass, SIGNOFF PASS | r17, 8fa6928 |
-| Reduced outline, top | the same | 526 x 214.743 um, 16 rows fewer, 69.2% at placement, global route -18.0 ps (for the ECO) with no overflow, detailed route with no marker after nine passes; not signed off | r17, a20c5bd |
+| Reduced outline, top | the same | 526 x 214.743 um, 16 rows fewer, no moved pin (frozen pins pass), setup +11.9 ps, hold +7.5 ps; fails port skew (49.1 ps), clock slew (73.4 ps) and data slew (331 ps at one pin); not signed off | r19, e29cee5 |
+| Reduced top, closing pass | the same | port skew 37.2 ps, no clock pin over 55 ps at SS, data slews buffered, but hold -9.1 ps at one register (flow); corrected pass not yet routed | r19, 7a1aa2a (54af438 corrected) |
 
 ## Closed and open
 
 Closed: the specifications, the reference model, the RTL of both levels, the testbench, the flow from synthesis to
 GDS with an ECO stage, sign-off of both levels of the base outline with the project's checks on the same databases,
-and the reduced slice's sign-off.
+again from an empty build (runs/r18), with the release bars passing on the slice, and the reduced slice's sign-off.
 
 Open:
-- the reduced outline's top: laid out again with the north margin kept (runs/r17), but not through its ECO and
-  sign-off yet, and so the hand-off views of the reduced top and release 1.0;
+- the reduced outline's top: routed and through its ECO, but its closing pass (runs/r19) is still to be routed in
+  its corrected form and signed off, and so the reduced outline's hand-off views, its checks and release 1.0;
+- the reduced outline from an empty build: only the reduced slice's first stages ran in r18's build;
 - at LANES = 5 the top exceeds its planned size and the slice's chains their length (runs/r13).
 
 ## Documents
