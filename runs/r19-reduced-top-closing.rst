@@ -116,3 +116,5 @@ limit of 60 ps gets a buffer. Its find step on the same ECO database:
 
 It reads the trunk-fed pin at 73.4 ps at TT, as sign-off does. The corrected pass has not been routed yet, so the
 reduced top has no database without the hold miss and no SIGNOFF PASS.
+
+runs/kernite_pca_reduced_final.png shows the reduced top's database after this closing pass (the first version).
