@@ -94,7 +94,16 @@ of r18), against 11,985 after the first pass of the ECO's full route. On the new
     timing: closing clk_core setup wns 13.8 ps tns 0.0 ps (0 failing)
     timing: closing clk_core hold wns -9.1 ps tns -9.1 ps (1 failing)
 
-The three items are mended, but the pass made a hold miss of its own: ``result_peak_metric[13]_reg``, whose clock
+Sign-off on this database (stopped in ``drc`` to free the cores for r18's release runs) agreed::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  clocks       16 of 16 items passed
+    FAIL  slack        34 of 36 items passed
+          fail hold/func/FF: -0.009149 ns (at least 0), u_result_formatter.buffer[469]_reg/QN to
+               result_peak_metric[13]_reg/D; 1 of 10857 endpoints miss
+
+with every other group that it reached passing (frozen, equiv, lvs, ir, routing, mutants and 19 more); ``drc``,
+``goals`` and ``levels`` did not run. The three items are mended, but the pass made a hold miss of its own: ``result_peak_metric[13]_reg``, whose clock
 pin read 67.1 ps at SS, got a ``BUFx4`` 76 um from its leaf buffer, and its clock now arrives 44 ps later through
 that buffer at FF. At TT the same pin reads under 60 ps (sign-off named only ``top_tap_credit_reg``), so it never
 needed a buffer: at SS its slew is 12% above TT, where the trunk-fed pin's is 3%.
