@@ -46,7 +46,7 @@ that the run was made from.
 | Base outline from an empty build | one `make signoff` | both levels SIGNOFF PASS with the figures above, project checks pass | r18, 2082f4d |
 | Reduced outline, slice | strip given up, no moved pin, at most 56% | 120 x 146.007 um, 16 rows fewer, 52.77%, setup +2.6 ps, hold +7.0 ps, frozen pins and pin order pass, SIGNOFF PASS | r17, 8fa6928 |
 | Reduced outline, top | the same | 526 x 214.743 um, 16 rows fewer, no moved pin (frozen pins pass), setup +11.9 ps, hold +7.5 ps; fails port skew (49.1 ps), clock slew (73.4 ps) and data slew (331 ps at one pin); not signed off | r19, e29cee5 |
-| Reduced top, closing pass | the same | port skew 37.2 ps, no clock pin over 55 ps at SS, data slews buffered, but hold -9.1 ps at one register (flow); corrected pass not yet routed | r19, 7a1aa2a (54af438 corrected) |
+| Reduced top, closing pass | the same | sign-off's clocks and electrical pass (port skew 37.2 ps in the flow), hold -9.1 ps at one register that the pass buffered needlessly; the corrected pass is not routed yet | r19, 7a1aa2a (54af438 corrected) |
 
 ## Closed and open
 
