@@ -68,3 +68,21 @@ flat timing, func, FF          setup +244.4 ps, hold +6.3 ps
 flat timing, shift, SS / FF    hold +30.4 ps / +6.3 ps
 checks-broken                  each check rejected its broken copy
 ============================== ==================================================================================
+
+Release bars
+------------
+
+``signoff run --release`` then ran on both levels, the slice first (the top's run reads the slice's own sign-off),
+comparing their figures with the record::
+
+    SIGNOFF PASS pca_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS kernite_pca: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Reduced slice in the same build
+-------------------------------
+
+The reduced slice was built in the same folder from the base slice's final database, beside the top (its first ECO
+was stopped by the kernel for memory at 10:19, while three detailed routes ran, and run again at 13:15 on commit
+d58d0df). It repeated r17 exactly (31 setup misses mended in the ECO, 406 cells added, 28,692 cells, setup +2.6 ps,
+hold +7.0 ps), the closing pass found nothing to mend, and its three timing views are byte-identical to r17's. The
+reduced top was not built in this folder.

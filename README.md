@@ -12,7 +12,7 @@ The base outline is **signed off**: the slice (`pca_slice`) says SIGNOFF PASS (r
 top (`kernite_pca`) says SIGNOFF PASS (runs/r16), with setup +54.8 ps, hold +6.3 ps, no slew over its limit and an
 IR drop of 1.19% against 1.8%. The project's own checks pass on the same databases, flat timing across both levels
 included. Both levels were built again from an empty build folder at 12 threads (runs/r18) and came out with the same
-figures, SIGNOFF PASS at both levels and every check passing. The reduced outline is **not signed off**. Its slice says SIGNOFF PASS with every pin unmoved (runs/r17). Its top
+figures, SIGNOFF PASS at both levels and every check passing; `signoff run --release` passes at both levels. The reduced outline is **not signed off**. Its slice says SIGNOFF PASS with every pin unmoved (runs/r17). Its top
 routes, and its first sign-off failed only on the skew of 21 port registers (49.1 ps against 47.2 ps), one register's
 clock slew and one data pin's slew (runs/r19). A closing pass at the end of the reduced outline's ECO mends all three,
 but its first version made a hold miss of 9.1 ps of its own; the corrected pass is written and its edits found, and
@@ -52,7 +52,7 @@ that the run was made from.
 
 Closed: the specifications, the reference model, the RTL of both levels, the testbench, the flow from synthesis to
 GDS with an ECO stage, sign-off of both levels of the base outline with the project's checks on the same databases,
-again from an empty build (runs/r18), with the release bars passing on the slice, and the reduced slice's sign-off.
+again from an empty build with the release bars passing at both levels (runs/r18), and the reduced slice's sign-off.
 
 Open:
 - the reduced outline's top: routed and through its ECO, but its closing pass (runs/r19) is still to be routed in
