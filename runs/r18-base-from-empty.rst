@@ -82,7 +82,7 @@ Reduced slice in the same build
 -------------------------------
 
 The reduced slice was built in the same folder from the base slice's final database, beside the top (its first ECO
-was stopped by the kernel for memory at 10:19, while three detailed routes ran, and run again at 13:15 on commit
+was stopped by the kernel for memory at 10:19, beside the top's detailed route and a sign-off run, and run again at 13:15 on commit
 d58d0df). It repeated r17 exactly (31 setup misses mended in the ECO, 406 cells added, 28,692 cells, setup +2.6 ps,
 hold +7.0 ps), the closing pass found nothing to mend, and its three timing views are byte-identical to r17's. The
 reduced top was not built in this folder.

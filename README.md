@@ -57,7 +57,8 @@ again from an empty build with the release bars passing at both levels (runs/r18
 Open:
 - the reduced outline's top: routed and through its ECO, but its closing pass (runs/r19) is still to be routed in
   its corrected form and signed off, and so the reduced outline's hand-off views, its checks and release 1.0;
-- the reduced outline from an empty build: only the reduced slice's first stages ran in r18's build;
+- the reduced outline from an empty build: the reduced slice ran in r18's build and repeated r17, the reduced top
+  did not;
 - at LANES = 5 the top exceeds its planned size and the slice's chains their length (runs/r13).
 
 ## Documents
