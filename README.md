@@ -12,7 +12,9 @@ The base outline is **signed off**: the slice (`pca_slice`) says SIGNOFF PASS (r
 top (`kernite_pca`) says SIGNOFF PASS (runs/r16), with setup +54.8 ps, hold +6.3 ps, no slew over its limit and an
 IR drop of 1.19% against 1.8%. The project's own checks pass on the same databases, flat timing across both levels
 included. Both levels were built again from an empty build folder at 12 threads (runs/r18) and came out with the same
-figures, SIGNOFF PASS at both levels and every check passing; `signoff run --release` passes at both levels. The reduced outline is **not signed off**. Its slice says SIGNOFF PASS with every pin unmoved (runs/r17). Its top
+figures, SIGNOFF PASS at both levels and every check passing; `signoff run --release` passes at both levels.
+
+The reduced outline is **not signed off**. Its slice says SIGNOFF PASS with every pin unmoved (runs/r17). Its top
 routes, and its first sign-off failed only on the skew of 21 port registers (49.1 ps against 47.2 ps), one register's
 clock slew and one data pin's slew (runs/r19). A closing pass at the end of the reduced outline's ECO mends all three,
 but its first version made a hold miss of 9.1 ps of its own; the corrected pass is written and its edits found, and
@@ -43,7 +45,7 @@ that the run was made from.
 | Slew, capacitance | Liberty and SDC limits, 320 ps at the slices' inputs | none over at either level; worst slew of the top 282.3 ps at SS | r12, 53f3830 (slice); r16, c9f0837 (top) |
 | Clock slew | 60 ps at TT | slice 24.1 ps, top 48.9 ps | r12, 53f3830 (slice); r16, c9f0837 (top) |
 | Power, TT | - | slice 39.08 mW, top 183.2 mW with four slices | r16, c9f0837 |
-| Base outline from an empty build | one `make signoff` | both levels SIGNOFF PASS with the figures above, project checks pass | r18, 2082f4d |
+| Base outline from an empty build | one `make signoff` | both levels built and the project checks passed in the make; its sign-off calls stopped on a flag pair that the command refuses and were run again by hand on the same databases: SIGNOFF PASS at both levels with the figures above, and with `--release` | r18, 2082f4d |
 | Reduced outline, slice | strip given up, no moved pin, at most 56% | 120 x 146.007 um, 16 rows fewer, 52.77%, setup +2.6 ps, hold +7.0 ps, frozen pins and pin order pass, SIGNOFF PASS | r17, 8fa6928 |
 | Reduced outline, top | the same | 526 x 214.743 um, 16 rows fewer, no moved pin (frozen pins pass), setup +11.9 ps, hold +7.5 ps; fails port skew (49.1 ps), clock slew (73.4 ps) and data slew (331 ps at one pin); not signed off | r19, e29cee5 |
 | Reduced top, closing pass | the same | sign-off's clocks and electrical pass (port skew 37.2 ps in the flow), hold -9.1 ps at one register that the pass buffered needlessly; the corrected pass is not routed yet | r19, 7a1aa2a (54af438 corrected) |
