@@ -93,19 +93,24 @@ Port budgets count from the mean arrival of each clock at our port registers, in
 must time its side from the same point. That mean arrival is the insertion delay of the clock at each corner, and
 the Liberty views carry it. The skew allowed between our port registers and that mean is 5% of the period or 30 ps.
 
-=============== ================= ================= ================= ================================================
-Clock           SS                TT                FF                Measured on
-=============== ================= ================= ================= ================================================
-``clk_core``    275 ps            203 ps            162 ps            one slice, from its clock pin (runs/r12)
-``clk_core``    429 ps            321 ps            262 ps            the block's port registers, from its pin (r16)
-``clk_bus``     321 ps            248 ps            208 ps            the block's port registers, from its pin (r16)
-=============== ================= ================= ================= ================================================
+=============== ========= ========== ========== ========== ===================================================
+Clock           Outline   SS         TT         FF         Measured on
+=============== ========= ========== ========== ========== ===================================================
+``clk_core``    base      275 ps     203 ps     162 ps     one slice, from its clock pin (runs/r12)
+``clk_core``    reduced   265 ps     195 ps     156 ps     one slice, from its clock pin (runs/r17, r20)
+``clk_core``    base      429 ps     321 ps     262 ps     the block's port registers, from its pin (r16)
+``clk_core``    reduced   432 ps     324 ps     264 ps     the block's port registers, from its pin (r20)
+``clk_bus``     base      321 ps     248 ps     208 ps     the block's port registers, from its pin (r16)
+``clk_bus``     reduced   324 ps     251 ps     209 ps     the block's port registers, from its pin (r20)
+=============== ========= ========== ========== ========== ===================================================
 
 The figures are the sign-off command's mean clock arrival at the port registers, which is also the port reference.
+The port registers lie within 36.1 ps of it in the reduced outline (29.9 ps in the base) at SS, against 47.15 ps.
 Inside the block the registers of the top see ``clk_core`` at 407 to 539 ps at SS (247 to 343 ps at FF), and those
 of the slices at 413 to 678 ps (261 to 433 ps at FF), by flat timing of both netlists with the top's wires stitched
-into the slices in r14. A neighbouring block
-that times to our ports needs only the port reference and the skew allowance above.
+into the slices in r14; in the reduced outline at 419.6 to 564.9 ps (256.7 to 353.4 ps) and 439.7 to 656.1 ps
+(261.9 to 430.6 ps) in r20. A neighbouring block that times to our ports needs only the port reference and the skew
+allowance above.
 
 The setup and hold arcs of our Liberty views are scalars, computed with an ideal edge at the clock pins. A clock that
 arrives with a slow edge makes the block's own tree later than the view says. Inside the block, a 57 ps slew at a
@@ -173,7 +178,21 @@ Scan
 Hand-off views
 --------------
 
-The Makefile builds every view for both outlines. None is committed to the repository.
+The Makefile builds every view of both levels for each outline: ``make handoff`` for the base outline and
+``make handoff-reduced`` for the reduced one, which build the levels first where they are not built yet. None is
+committed to the repository. The files, for ``LEVEL`` ``kernite_pca`` or ``pca_slice`` and ``OUTLINE`` empty (base)
+or ``_reduced``:
+
+=============================================== ===========================================================
+File                                            View
+=============================================== ===========================================================
+``build/LEVELOUTLINE/final.gds``                GDS
+``build/LEVELOUTLINE/views/LEVEL.lef``          LEF
+``build/LEVELOUTLINE/views/LEVEL_slow.lib``     Liberty, SS (``_fast`` FF, ``_typical`` TT)
+``build/LEVELOUTLINE/final.v``                  final netlist
+``build/LEVELOUTLINE/final.spef``               SPEF of every corner
+``constraints/LEVEL/func.sdc``, ``shift.sdc``   SDC of each mode, the same for both outlines
+=============================================== ===========================================================
 
 ============= ===========================================================================================
 View          Content
@@ -183,7 +202,8 @@ LEF           outline, pins, routing obstructions on M1 to M7, VDD and VSS on M9
 Liberty       timing model at slow (SS, 0.63 V, 100 C), fast (FF, 0.77 V, 0 C) and typical (TT, 0.7 V,
               25 C)
 netlist       final Verilog netlist of ``kernite_pca`` and ``pca_slice``
-SPEF          extracted parasitics of both levels (ASAP7 has one set of extraction rules)
+SPEF          extracted parasitics of both levels; ASAP7 has one set of extraction rules, so one SPEF
+              serves the three corners (the sign-off command reads the same wire capacitance at each)
 SDC           ``func`` and ``shift`` modes
 ============= ===========================================================================================
 

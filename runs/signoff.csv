@@ -14,6 +14,21 @@ kernite_pca,setup_slack_ns,0.05475
 kernite_pca,synth_cells,20066
 kernite_pca,timed_endpoints,22425
 kernite_pca,wire_length_um,423109
+kernite_pca_reduced,bench_prune_stall_symbol_cycles,256
+kernite_pca_reduced,bench_symbol_cycles,256
+kernite_pca_reduced,cell_area_um2,4182.75
+kernite_pca_reduced,core_area_um2,108981
+kernite_pca_reduced,die_area_um2,112955
+kernite_pca_reduced,excepted_endpoints,218
+kernite_pca_reduced,exceptions,14
+kernite_pca_reduced,hold_slack_ns,0.005972
+kernite_pca_reduced,max_delays_ns,1.96025
+kernite_pca_reduced,period_ns,0.943
+kernite_pca_reduced,power_mw,183.962
+kernite_pca_reduced,setup_slack_ns,0.013779
+kernite_pca_reduced,synth_cells,20066
+kernite_pca_reduced,timed_endpoints,22425
+kernite_pca_reduced,wire_length_um,447324
 pca_slice,bench_prune_stall_symbol_cycles,256
 pca_slice,bench_symbol_cycles,256
 pca_slice,cell_area_um2,4392.53

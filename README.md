@@ -14,53 +14,55 @@ IR drop of 1.19% against 1.8%. The project's own checks pass on the same databas
 included. Both levels were built again from an empty build folder at 12 threads (runs/r18) and came out with the same
 figures, SIGNOFF PASS at both levels and every check passing; `signoff run --release` passes at both levels.
 
-The reduced outline is **not signed off**. Its slice says SIGNOFF PASS with every pin unmoved (runs/r17). Its top
-routes, and its first sign-off failed only on the skew of 21 port registers (49.1 ps against 47.2 ps), one register's
-clock slew and one data pin's slew (runs/r19). A closing pass at the end of the reduced outline's ECO mends all three,
-but its first version made a hold miss of 9.1 ps of its own; the corrected pass is written and its edits found, and
-its route, the reduced top's sign-off and release 1.0 are still to come.
+The reduced outline, which gives the northern 4.383 um to the RF front-end block, **signs off at both levels**: the
+reduced slice says SIGNOFF PASS (runs/r17) and the reduced top says SIGNOFF PASS after the closing pass at the end of
+its ECO (runs/r20), with setup +13.8 ps, hold +6.0 ps, port skew 36.1 ps against 47.15 ps, clock slew 55.6 ps against
+60 ps and no moved pin at either level. The project's checks pass on the reduced outline too, and its hand-off views
+build (runs/r20). Those builds are scratch builds that ran stage by stage across several commits; the reduced outline
+has not yet come out of one `make signoff-reduced` from an empty build folder, so release 1.0 is not marked.
 
 ## Targets and results
 
 Figures come from the sign-off command unless marked "flow". Each names its run record under runs/ and the commit
 that the run was made from.
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Base outline | Reduced outline |
 | --- | --- | --- | --- |
-| Core clock, SS | 943 ps | slice +11.0 ps, top +54.8 ps | r12, 53f3830 (slice); r16, c9f0837 (top) |
-| Bus clock, SS | 1017.25 ps | top +277.4 ps (flow) | r16, c9f0837 |
-| Hold, FF | 8 ps uncertainty | slice +6.4 ps, top +6.3 ps | r12, 53f3830 (slice); r16, c9f0837 (top) |
-| Flat timing | both modes, SS and FF | passes with the top's wires stitched into the slices: func setup +11.0 ps (SS), hold +21.9 ps (SS) and +6.3 ps (FF); shift hold +30.4 ps (SS) and +6.3 ps (FF) | r16, c9f0837 |
-| Throughput | 256 cycles a symbol | 256 (`workload`), 256 at a window length of 2 (`prune_stall`), at LANES 3, 4 and 5 | r13, 2781f59 |
-| Slice size | about 26,000 cells | 25,403 synthesised, 27,983 placed and routed | r12, 53f3830 |
-| Top size | about 20,450 cells | 20,066 synthesised, 26,280 placed and routed | r16, c9f0837 |
-| Macros | 6 a slice, 3 at the top (LANES = 3) | 27 | r01, 515e8c5 |
-| SLVT share | at most 25% | slice 0.45%, top 0.08% | r16, c9f0837 |
-| Slice utilization | 51% at RTL freeze | 50.87%, slice 120 x 150.39 um, top 526 x 219.126 um | r12, 53f3830 |
-| Channels between slices | at most 12 um | 8.016 um, and 10.944 / 11.008 um to the west and east edges | r12, 53f3830 |
-| Scan chains | at most 280 flops, one clock | 105 chains shift in simulation of the final netlists, longest 266 | r16, c9f0837 |
-| Function checks | bench, coverage, mutants | pass at both levels | r12, 2781f59 |
-| DRC, LVS | see the specification | both levels pass | r12, 53f3830 |
-| IR drop | slice 1.2%, top 1.8% | slice 0.159%, top 1.19% | r12, 53f3830 (slice); r16, c9f0837 (top) |
-| Slew, capacitance | Liberty and SDC limits, 320 ps at the slices' inputs | none over at either level; worst slew of the top 282.3 ps at SS | r12, 53f3830 (slice); r16, c9f0837 (top) |
-| Clock slew | 60 ps at TT | slice 24.1 ps, top 48.9 ps | r12, 53f3830 (slice); r16, c9f0837 (top) |
-| Power, TT | - | slice 39.08 mW, top 183.2 mW with four slices | r16, c9f0837 |
-| Base outline from an empty build | one `make signoff` | both levels built and the project checks passed in the make; its sign-off calls stopped on a flag pair that the command refuses and were run again by hand on the same databases: SIGNOFF PASS at both levels with the figures above, and with `--release` | r18, 2082f4d |
-| Reduced outline, slice | strip given up, no moved pin, at most 56% | 120 x 146.007 um, 16 rows fewer, 52.77%, setup +2.6 ps, hold +7.0 ps, frozen pins and pin order pass, SIGNOFF PASS | r17, 8fa6928 |
-| Reduced outline, top | the same | 526 x 214.743 um, 16 rows fewer, no moved pin (frozen pins pass), setup +11.9 ps, hold +7.5 ps; fails port skew (49.1 ps), clock slew (73.4 ps) and data slew (331 ps at one pin); not signed off | r19, e29cee5 |
-| Reduced top, closing pass | the same | sign-off's clocks and electrical pass (port skew 37.2 ps in the flow), hold -9.1 ps at one register that the pass buffered needlessly; the corrected pass is not routed yet | r19, 7a1aa2a (54af438 corrected) |
+| Core clock, SS | 943 ps | slice +11.0 ps (r12, 53f3830), top +54.8 ps (r16, c9f0837) | slice +2.6 ps (r17, 8fa6928), top +13.8 ps (r20, 8d98278) |
+| Bus clock, SS | 1017.25 ps | top +277.4 ps, flow (r16, c9f0837) | top +256.1 ps, flow (r20, 8d98278) |
+| Hold, FF | 8 ps uncertainty | slice +6.4 ps (r12), top +6.3 ps (r16) | slice +7.0 ps (r17), top +6.0 ps (r20) |
+| Flat timing | both modes, SS and FF | func setup +11.0 ps (SS), hold +21.9 ps (SS) and +6.3 ps (FF); shift hold +30.4 ps (SS) and +6.3 ps (FF) (r16, c9f0837) | func setup +2.6 ps (SS), hold +27.1 ps (SS) and +6.0 ps (FF); shift hold +27.1 ps (SS) and +6.0 ps (FF) (r20, 8d98278) |
+| Throughput | 256 cycles a symbol | 256 (`workload`), 256 at a window length of 2 (`prune_stall`), at LANES 3, 4 and 5 (r13, 2781f59) | the same netlist; the sign-off bench reads 256 and 256 (r20) |
+| Slice size | about 26,000 cells | 25,403 synthesised, 27,983 placed and routed (r12, 53f3830) | 28,692 placed and routed (r17, 8fa6928) |
+| Top size | about 20,450 cells | 20,066 synthesised, 26,280 placed and routed (r16, c9f0837) | 26,924 placed and routed (r20, 8d98278) |
+| Macros | 6 a slice, 3 at the top (LANES = 3) | 27 (r01, 515e8c5) | the same 27, at the base's places or lowered with the rows (r17) |
+| Outline | base 526 x 219.126 um; reduced gives up 2% of the height | slice 120 x 150.39 um, top 526 x 219.126 um | slice 120 x 146.007 um (17,521 um2), top 526 x 214.743 um (112,955 um2), 16 rows fewer at each level (r17, r20) |
+| Slice utilization | 51% at RTL freeze, at most 56% reduced | 50.87% (r12, 53f3830) | 52.77% (r17, again in r20) |
+| Channels between slices | at most 12 um | 8.016 um, and 10.944 / 11.008 um to the west and east edges (r12) | the same, each slice flush with the north edge (r20) |
+| Pins of the reduced outline | no pin moved, order kept | - | frozen pins and pin order: 0 changes at both levels (r17 slice, r20 top) |
+| SLVT share | at most 25% | slice 0.45%, top 0.08% (r16, c9f0837) | slice 0.31%, top 0.09% (r20, 8d98278) |
+| Scan chains | at most 280 flops, one clock | 105 chains shift in simulation of the final netlists, longest 266 (r16) | the same 105 chains shift, longest 266 (r20) |
+| Function checks | bench, coverage, mutants | pass at both levels (r12, 2781f59) | pass in each level's sign-off (r17, r20) |
+| DRC, LVS | see the specification | both levels pass (r12, 53f3830; top r16) | both levels pass (r17, r20) |
+| IR drop | slice 1.2%, top 1.8% | slice 0.159%, top 1.19% (r12; r16) | slice 0.296%, top 0.99% (r17; r20) |
+| Slew, capacitance | Liberty and SDC limits, 320 ps at the slices' inputs | none over at either level; worst slew of the top 282.3 ps at SS (r16) | none over at either level; worst slew of the slice 303.1 ps (FF), of the top 305.4 ps (SS) (r17; r20) |
+| Clock slew | 60 ps at TT | slice 24.1 ps, top 48.9 ps (r12; r16) | slice 31.8 ps, top 55.6 ps (r17; r20) |
+| Port skew, top | 5% of the period: 47.15 ps (clk_core), 50.86 ps (clk_bus) | 29.9 ps, 43.4 ps at SS (r16) | 36.1 ps, 13.3 ps at SS (r20) |
+| Power, TT | - | slice 39.08 mW, top 183.2 mW with four slices (r16) | slice 39.17 mW, top 183.96 mW (r17; r20) |
+| From an empty build | one `make signoff` | both levels built and signed off, the project checks passed in the make; its sign-off calls were run again by hand after a flag pair that the command refuses (r18, 2082f4d) | the reduced slice repeated r17 in r18's build; the reduced top has not yet been built there |
+| Release bars | `signoff run --release` | SIGNOFF PASS at both levels (r18) | not yet run |
 
 ## Closed and open
 
 Closed: the specifications, the reference model, the RTL of both levels, the testbench, the flow from synthesis to
-GDS with an ECO stage, sign-off of both levels of the base outline with the project's checks on the same databases,
-again from an empty build with the release bars passing at both levels (runs/r18), and the reduced slice's sign-off.
+GDS with an ECO stage and, for the reduced outline, a closing pass; sign-off of both levels of both outlines with the
+project's checks on the same databases; the base outline again from an empty build with the release bars passing at
+both levels (runs/r18); the hand-off views of both outlines.
 
 Open:
-- the reduced outline's top: routed and through its ECO, but its closing pass (runs/r19) is still to be routed in
-  its corrected form and signed off, and so the reduced outline's hand-off views, its checks and release 1.0;
-- the reduced outline from an empty build: the reduced slice ran in r18's build and repeated r17, the reduced top
-  did not;
+- the reduced outline from an empty build in one `make signoff-reduced`: the reduced slice ran in r18's build and
+  repeated r17, the reduced top did not yet;
+- `signoff run --release` on the reduced levels, and release 1.0;
 - at LANES = 5 the top exceeds its planned size and the slice's chains their length (runs/r13).
 
 ## Documents
