@@ -90,3 +90,14 @@ Hand-off views
 ``make handoff-reduced`` built the reduced top's LEF and its Liberty views at SS, FF and TT, each corner in a session
 of its own, beside the reduced slice's views, both GDS, netlists and SPEF. runs/kernite_pca_reduced_final.png is the
 routed reduced top of this run.
+
+Release bars
+------------
+
+After the recorded run, ``signoff run --release`` ran on each reduced level of the same build, the slice first, each
+applying the release bars and comparing its figures with the record in runs/signoff.csv::
+
+    SIGNOFF PASS pca_slice_reduced: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS kernite_pca_reduced: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+with ``record`` passing (16 and 17 items) and ``levels`` reading the slice's release run.

@@ -17,9 +17,14 @@ figures, SIGNOFF PASS at both levels and every check passing; `signoff run --rel
 The reduced outline, which gives the northern 4.383 um to the RF front-end block, **signs off at both levels**: the
 reduced slice says SIGNOFF PASS (runs/r17) and the reduced top says SIGNOFF PASS after the closing pass at the end of
 its ECO (runs/r20), with setup +13.8 ps, hold +6.0 ps, port skew 36.1 ps against 47.15 ps, clock slew 55.6 ps against
-60 ps and no moved pin at either level. The project's checks pass on the reduced outline too, and its hand-off views
-build (runs/r20). Those builds are scratch builds that ran stage by stage across several commits; the reduced outline
-has not yet come out of one `make signoff-reduced` from an empty build folder, so release 1.0 is not marked.
+60 ps and no moved pin at either level. The project's checks pass on the reduced outline too, its hand-off views
+build, and `signoff run --release` passes at both reduced levels (runs/r20).
+
+**Release 1.0** is the design and flow of commit 8d98278: both outlines pass sign-off at every level, with the release
+bars, and the frozen pins check finds no moved pin. No input of a flow stage has changed since. The reduced top's
+sign-off ran in a scratch build whose ECO ran at commit e29cee5 and whose closing pass ran at 8d98278; between the two
+only the closing pass and the Makefile changed among the flow's inputs (runs/r20). The reduced outline's run from an
+empty build folder in one `make signoff-reduced` is still to finish (see Closed and open).
 
 ## Targets and results
 
@@ -50,19 +55,18 @@ that the run was made from.
 | Port skew, top | 5% of the period: 47.15 ps (clk_core), 50.86 ps (clk_bus) | 29.9 ps, 43.4 ps at SS (r16) | 36.1 ps, 13.3 ps at SS (r20) |
 | Power, TT | - | slice 39.08 mW, top 183.2 mW with four slices (r16) | slice 39.17 mW, top 183.96 mW (r17; r20) |
 | From an empty build | one `make signoff` | both levels built and signed off, the project checks passed in the make; its sign-off calls were run again by hand after a flag pair that the command refuses (r18, 2082f4d) | the reduced slice repeated r17 in r18's build; the reduced top has not yet been built there |
-| Release bars | `signoff run --release` | SIGNOFF PASS at both levels (r18) | not yet run |
+| Release bars | `signoff run --release` | SIGNOFF PASS at both levels (r18) | SIGNOFF PASS at both levels (r20, 8d98278) |
 
 ## Closed and open
 
 Closed: the specifications, the reference model, the RTL of both levels, the testbench, the flow from synthesis to
 GDS with an ECO stage and, for the reduced outline, a closing pass; sign-off of both levels of both outlines with the
 project's checks on the same databases; the base outline again from an empty build with the release bars passing at
-both levels (runs/r18); the hand-off views of both outlines.
+both levels (runs/r18); the release bars at the reduced levels (runs/r20); the hand-off views of both outlines.
 
 Open:
 - the reduced outline from an empty build in one `make signoff-reduced`: the reduced slice ran in r18's build and
   repeated r17, the reduced top did not yet;
-- `signoff run --release` on the reduced levels, and release 1.0;
 - at LANES = 5 the top exceeds its planned size and the slice's chains their length (runs/r13).
 
 ## Documents
