@@ -46,6 +46,8 @@ r18   kernite_pca  sign-off     +54.8 ps         0              +6.3 ps 0       
 r19   kernite_pca  sign-off     +11.9 ps         0              +7.5 ps 0       0          69.7% 26,920, 112,955 um2 (sign-off, reduced, ECO)
 r19   kernite_pca  routed       +13.8 ps         0              -9.1 ps 0       0 (router) 69.7% 26,925, 112,955 um2 (reduced, closing)
 r20   kernite_pca  sign-off     +13.8 ps         0              +6.0 ps 0       0          69.7% 26,924, 112,955 um2 (sign-off, reduced, closing)
+r21   pca_slice    sign-off     +2.6 ps          0              +7.0 ps 0       0          52.8% 28,692, 17,521 um2 (sign-off, reduced, from empty)
+r21   kernite_pca  sign-off     +13.8 ps         0              +6.0 ps 0       0          69.7% 26,924, 112,955 um2 (sign-off, reduced, from empty)
 ===== ============ ============ ================ ============== ======= ======= ========== ===== ===================================
 
 r04's top also misses ``clk_bus`` by 47.8 ps on one endpoint, and r06's by 116.7 ps on 270 (stage-2 registers out of
@@ -57,4 +59,4 @@ r15's reduced top was still in detailed routing at the end of its record. r16b i
 says SIGNOFF PASS, and r17's reduced slice is signed off with its rows given up. r18 is the base outline from an empty
 build. r19's first reduced top fails sign-off in ``clocks`` and ``electrical`` only; its closing pass mends both and
 makes a hold miss of its own. r20 is the reduced top after the corrected closing pass, the first reduced top that says
-SIGNOFF PASS.
+SIGNOFF PASS. r21 is the reduced outline from r18's empty build folder, which repeats r17 and r20.
