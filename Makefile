@@ -338,6 +338,7 @@ signoff-reduced:
 	exit $$status
 
 include scripts/checks.mk
+include eco/eco.mk
 
 # CI
 # Synthesis through global placement of the slice, which stops on an

@@ -52,5 +52,11 @@ step synth-kernite_pca make synth-kernite_pca
 step early-kernite_pca signoff_step build/ci/early-kernite_pca \
   signoff/kernite_pca.toml --early build/kernite_pca/synth.v --out build/ci/early-kernite_pca -j 8
 
+# RELEASE 1.1
+# The patched copy that make prepares, and the bench on its RTL and cases
+step eco-copy make eco-copy
+step function-kernite_pca_eco signoff_step build/ci/function-kernite_pca_eco \
+  signoff/kernite_pca_eco.toml --only lock,design,bench --out build/ci/signoff-kernite_pca_eco -j 8
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

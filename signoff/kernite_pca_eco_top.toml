@@ -1,0 +1,109 @@
+[[mode]]
+name = "func"
+sdc = ["constraints/kernite_pca/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kernite_pca/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+# SHIFT-MODE AND SCAN PORT BUDGETS
+# The tester keeps half of the 10 ns shift period on each side of a scan pin.
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+# In functional mode the scan pins carry nothing; their delay is zero with setup cut and hold kept.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "s_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "fe_in*"
+modes = ["shift"]
+input_ns = [0.0, 0.450]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "fe_out*"
+modes = ["shift"]
+output_ns = [0.0, 0.450]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_bus_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each sampled by a two-stage synchronizer of its own clock"
+
+# In functional mode the scan inputs carry nothing: their setup is cut, so the scan chains into the
+# slices read as crossings from an asynchronous input. Inside each slice scan_en is 0 in this mode and no
+# scan flop captures its scan input.
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_slice_*.scan_in"]
+modes = ["func"]
+reason = "scan_en is 0 in functional mode, so the slices' scan flops take D and never capture scan_in (Kernite-PCA interface, Ports)"
+
+# Header bits 55:50 and 62:60 are ignored by the interface (Kernite-PCA interface, Input packets), and no
+# payload uses bits above 47, so synthesis removes their pin registers.
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tdata[50]", "s_axis_tdata[51]", "s_axis_tdata[52]", "s_axis_tdata[53]", "s_axis_tdata[54]",
+         "s_axis_tdata[55]", "s_axis_tdata[60]", "s_axis_tdata[61]", "s_axis_tdata[62]"]
+reason = "header bits 55:50 and 62:60 are ignored and no payload uses them (Kernite-PCA interface, Input packets)"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched by location after placement"
