@@ -187,9 +187,12 @@ proc eco_detailed_route {} {
   }
   set nets {}
   foreach {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text] {
-    set pin [string map {\\ ""} $pin]
+    # The message keeps the database's escaped brackets, which findInst needs.
     set slash [string last / $pin]
     set inst [[block] findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      set inst [[block] findInst [string map {\\ ""} [string range $pin 0 [expr {$slash - 1}]]]]
+    }
     if {$inst eq "NULL"} {
       fail "detailed route: $message; no instance for $pin"
     }
