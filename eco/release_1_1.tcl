@@ -206,26 +206,61 @@ proc eco_detailed_route {} {
   return $nets
 }
 
-for {set attempt 1} {1} {incr attempt} {
-  set stopped [eco_detailed_route]
-  if {[llength $stopped] == 0} {
-    break
+# Markers that the router leaves on wires it did not route here are mended the
+# same way: the signal nets that a marker names lose their wires, and the
+# route runs again. The base top of r22 kept 351 markers (M2 spacing between
+# gated clock roots and the supply rails) through all 64 passes otherwise.
+proc marker_nets {file} {
+  set nets {}
+  set handle [open $file]
+  foreach {match name} [regexp -all -inline {net:(\S+)} [read $handle]] {
+    set net [[block] findNet $name]
+    if {$net eq "NULL"} {
+      set net [[block] findNet [string map {\\ ""} $name]]
+    }
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && $net ni $nets} {
+      lappend nets $net
+    }
   }
-  if {$attempt == 3} {
-    fail "detailed route stopped three times on pins without an access point"
-  }
-  foreach net $stopped {
+  close $handle
+  return $nets
+}
+
+proc remove_wires {nets} {
+  foreach net $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
   }
 }
-set markers [detailed_route_num_drvs]
-puts "route: $markers violations after the ECO"
-if {$markers > 0} {
-  fail "$markers router markers after the ECO"
+
+set routes 0
+while {1} {
+  incr routes
+  set stopped [eco_detailed_route]
+  if {[llength $stopped] > 0} {
+    remove_wires $stopped
+  } else {
+    set markers [detailed_route_num_drvs]
+    puts "route: $markers violations after detailed route $routes"
+    if {$markers == 0} {
+      break
+    }
+    set nets [marker_nets $out/eco11_drc.rpt]
+    if {[llength $nets] == 0 || $routes >= 4} {
+      write_db $out/eco_failed.odb
+      fail "$markers router markers after the ECO"
+    }
+    puts "eco: $markers markers remain; the wires of the [llength $nets] signal nets that they name are removed"
+    remove_wires $nets
+  }
+  if {$routes >= 4} {
+    write_db $out/eco_failed.odb
+    fail "detailed route did not end clean in four runs"
+  }
 }
+puts "route: 0 violations after the ECO"
 
 # FILL AND FINAL VIEWS
 filler_placement $filler_cells
