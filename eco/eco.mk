@@ -7,7 +7,7 @@
 # signoff/kernite_pca_reduced_eco.toml.
 ECO_DIR := build/eco
 ECO_PATCH := eco/release_1_1.patch
-ECO_COPIED := rtl tb tests model flow constraints scripts designs eco design.json Makefile
+ECO_COPIED := rtl tb tests model flow constraints scripts designs eco doc design.json Makefile
 ECO_COPY_FILES := $(filter-out %.pyc,$(shell find $(ECO_COPIED) -type f -not -path '*__pycache__*' 2>/dev/null | sort))
 ECO_OUTLINES := kernite_pca kernite_pca_reduced
 ECO_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
@@ -64,14 +64,16 @@ build/eco/build/$(1)/plan.txt: build/eco/build/$(1)/eco.stamp
 
 build/eco/build/$(1)/final.odb: build/eco/build/$(1)/plan.txt
 	@echo "eco $(1)"
-	@cd $(ECO_DIR) && start=$$$$(date +%s); \
-	if LEVEL=$(1) START_DB=../$(1)/final.odb EDITS=build/$(1)/edits.tcl \
-		openroad -no_init -threads $(THREADS) -exit eco/release_1_1.tcl > build/$(1)/eco.log 2>&1; then \
-		echo "elapsed $$$$(( $$$$(date +%s) - start )) s" >> build/$(1)/eco.log; \
-		grep -h "^eco:\|^timing:\|^route:" build/$(1)/eco.log || true; \
-	else \
-		tail -20 build/$(1)/eco.log; exit 1; \
-	fi
+	@cd $(ECO_DIR) && for step in edit route; do \
+		start=$$$$(date +%s); \
+		if ECO_STEP=$$$$step LEVEL=$(1) START_DB=../$(1)/final.odb EDITS=build/$(1)/edits.tcl \
+			openroad -no_init -threads $(THREADS) -exit eco/release_1_1.tcl > build/$(1)/eco_$$$$step.log 2>&1; then \
+			echo "elapsed $$$$(( $$$$(date +%s) - start )) s" >> build/$(1)/eco_$$$$step.log; \
+			grep -h "^eco: [0-9]\|^timing:\|^route:" build/$(1)/eco_$$$$step.log || true; \
+		else \
+			tail -20 build/$(1)/eco_$$$$step.log; exit 1; \
+		fi; \
+	done
 
 build/eco/build/$(1)/final.gds: build/eco/build/$(1)/final.odb
 	@cd $(ECO_DIR) && LEVEL=$(1) scripts/stream_gds.sh > build/$(1)/gds.log 2>&1 \
