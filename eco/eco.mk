@@ -64,7 +64,7 @@ build/eco/build/$(1)/plan.txt: build/eco/build/$(1)/eco.stamp
 
 build/eco/build/$(1)/final.odb: build/eco/build/$(1)/plan.txt
 	@echo "eco $(1)"
-	@cd $(ECO_DIR) && for step in edit route; do \
+	@cd $(ECO_DIR) && for step in edit route report; do \
 		start=$$$$(date +%s); \
 		if ECO_STEP=$$$$step LEVEL=$(1) START_DB=../$(1)/final.odb EDITS=build/$(1)/edits.tcl \
 			openroad -no_init -threads $(THREADS) -exit eco/release_1_1.tcl > build/$(1)/eco_$$$$step.log 2>&1; then \

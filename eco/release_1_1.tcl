@@ -4,14 +4,13 @@ source flow/lib/extract.tcl
 
 set ::clock_tree_built 1
 
-# Two sessions (ECO_STEP): "edit" changes the signed-off database, places the
-# new cells and writes the result as DEF with the changed nets unrouted; "route"
-# reads that DEF, routes those nets with every other net held, fills and writes
-# the final views. The router crashed at its end (a double free) when it ran
-# on nets held in a session that had read the database.
+# Three sessions (ECO_STEP): "edit" changes the signed-off database and places
+# the new cells, with the changed nets unrouted; "route" routes those nets with
+# every other net held, fills and writes the final views; "report" times the
+# final database.
 set step $::env(ECO_STEP)
-if {$step ni {edit route}} {
-  fail "ECO_STEP is edit or route, not $step"
+if {$step ni {edit route report}} {
+  fail "ECO_STEP is edit, route or report, not $step"
 }
 set prefix eco11_
 
@@ -178,8 +177,23 @@ foreach net [[block] getNets] {
   lappend rerouted $name
 }
 puts "eco: [llength $rerouted] nets with changed pins"
-write_def $out/eco_edited.def
+write_db $out/eco_edited.odb
 exit
+}
+
+# TIMING ON EXTRACTED PARASITICS
+# In a session of its own on the final database, as the flow's final stage
+if {$step eq "report"} {
+  load_stage final
+  source flow/$level/clock.tcl
+  extract_for_corners $out/final.spef {slow fast}
+  report_cell_count final
+  report_stage_timing final
+  report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \
+    -fields {slew capacitance fanout} > $out/final_setup.txt
+  report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded \
+    > $out/final_hold.txt
+  exit
 }
 
 # ROUTE
@@ -191,15 +205,7 @@ exit
 # the router runs: it is made special, with its routed shapes copied as special
 # wires, which the router takes as fixed. Its own wire is set aside meanwhile
 # and given back on release.
-read_physical_views
-read_def $out/eco_edited.def
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-read_timing_views
-apply_dont_use
-read_flow_sdc
-setup_parasitics
+load_stage eco_edited
 source flow/$level/clock.tcl
 set ::eco_added [instances_named ${prefix}cell_*]
 set rerouted [lmap net [[block] getNets] {
@@ -235,10 +241,20 @@ proc hold_net {net} {
   odb::delete_dbWirePathItr $iterator
 
   # The router drops the wires of special nets, so each held net's own wire is
-  # detached while it runs and attached again on release.
+  # detached while it runs and attached again on release. It also reads every
+  # net's guides and stops on those of a special net (DRT-0218), so they are
+  # kept aside too.
   set wire [$net getWire]
   $wire detach
   set ::held_wire($net) $wire
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+  }
+  set ::held_guides($net) $guides
+  $net clearGuides
   $net setSpecial
 }
 
@@ -247,6 +263,15 @@ proc release_net {net} {
   $net clearSpecial
   $::held_wire($net) attach $net
   unset ::held_wire($net)
+  foreach guide $::held_guides($net) {
+    lassign $guide layer via_layer x_min y_min x_max y_max congested jumper connected
+    set box [odb::Rect]
+    $box init $x_min $y_min $x_max $y_max
+    set restored [odb::dbGuide_create $net $layer $via_layer $box $congested]
+    $restored setIsJumper $jumper
+    $restored setIsConnectedToTerm $connected
+  }
+  unset ::held_guides($net)
 }
 
 # A wire on M1 or M2 over a new cell would meet its pins and cannot move while
@@ -307,6 +332,13 @@ puts "eco: $crossing nets over a new cell routed again, [llength $::held] nets h
 
 set_global_routing_layer_adjustment [join $routing_layers -] $route_adjustment
 global_route -congestion_iterations 50 -congestion_report_file $out/congestion_eco11.rpt
+
+# The pin access points that release 1.0's router stored are dropped, and the
+# router finds them again. With them kept, it crashed at its end (a double
+# free) once held nets were in the database.
+foreach point [[block] getAccessPoints] {
+  odb::dbAccessPoint_destroy $point
+}
 
 # A detailed route on a routed top can stop on a pin without an access point
 # (DRT-1231) on a net that the edit did not touch. Such a net is released,
@@ -438,12 +470,3 @@ save_stage final
 write_def $out/final.def
 write_verilog $out/final.v
 write_verilog -include_pwr_gnd $out/final_pg.v
-
-# TIMING ON EXTRACTED PARASITICS
-extract_for_corners $out/final.spef {slow fast}
-report_cell_count final
-report_stage_timing final
-report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \
-  -fields {slew capacitance fanout} > $out/final_setup.txt
-report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded \
-  > $out/final_hold.txt
