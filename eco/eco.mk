@@ -151,9 +151,12 @@ eco-spine-hold:
 	done
 
 # The whole ECO: both outlines' 1.0 tops first where they are missing, then
-# both ECOs, their sign-off and the checks.
+# both ECOs, their sign-off and the checks. A slice's GDS is streamed only
+# where it is missing, since its sign-off run judged the one that stands.
+ECO_SLICE_GDS := $(foreach level,pca_slice pca_slice_reduced,$(if $(wildcard build/$(level)/final.gds),,build/$(level)/final.gds))
+
 eco:
-	@$(MAKE) --no-print-directory final-kernite_pca final-kernite_pca_reduced
+	@$(MAKE) --no-print-directory build/kernite_pca/final.odb build/kernite_pca_reduced/final.odb $(ECO_SLICE_GDS)
 	@$(MAKE) --no-print-directory eco-kernite_pca eco-kernite_pca_reduced
 	@$(MAKE) --no-print-directory -j 2 $(addprefix eco-signoff-,$(ECO_OUTLINES)); \
 	status=0; \

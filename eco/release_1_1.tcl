@@ -37,8 +37,8 @@ remove_fillers
 
 # EDITS
 # The plan's edits name each new cell, its pins' nets and the registers that it
-# feeds. A new cell starts at the middle of those registers and is legalized
-# from there.
+# feeds. A new cell starts at the middle of those registers and of the drivers
+# of its inputs, and is legalized from there.
 proc eco_net {kind name} {
   set net [[block] findNet $name]
   if {$kind eq "new"} {
@@ -74,14 +74,33 @@ proc eco_add_cell {name master_name connections near} {
     }
     $iterm connect [eco_net $kind $net_name]
   }
+  # The drivers of its inputs count too: a cell placed at its registers alone
+  # hung long branches on flop outputs (r22's base top: 41 pins over the slew
+  # limit, where two cells stood beside keep_count[4]_reg, 40 um from their
+  # sources).
+  set anchors {}
+  foreach register $near {
+    lappend anchors [register_instance $register]
+  }
+  foreach connection $connections {
+    lassign $connection pin kind net_name
+    if {$kind ne "old" || ![[$inst findITerm $pin] isInputSignal]} {
+      continue
+    }
+    foreach iterm [[eco_net old $net_name] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend anchors [$iterm getInst]
+      }
+    }
+  }
   set x 0
   set y 0
-  foreach register $near {
-    lassign [[register_instance $register] getLocation] register_x register_y
-    incr x $register_x
-    incr y $register_y
+  foreach anchor $anchors {
+    lassign [$anchor getLocation] anchor_x anchor_y
+    incr x $anchor_x
+    incr y $anchor_y
   }
-  set count [llength $near]
+  set count [llength $anchors]
   $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
   $inst setPlacementStatus PLACED
   lappend ::eco_added $inst
