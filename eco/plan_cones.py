@@ -247,22 +247,6 @@ def main():
         # A buffered copy carries the same value as the register pin.
         source_net[new_pins[new_output[0]]] = chosen
 
-    # Synthesis buffers of the new cones are not copied: each stands as a wire, since the routed block's own
-    # repair sized its loads already.
-    through = {}
-    for cell in sorted(new_cells):
-        master, pins = new.cells[cell]
-        if BUFFER.match(master):
-            inputs = [net for pin, net in pins.items() if net is not None and new.drivers.get(net) != (cell, pin)]
-            outputs = [net for pin, net in pins.items() if net is not None and new.drivers.get(net) == (cell, pin)]
-            through[outputs[0]] = inputs[0]
-    new_cells = {cell for cell in new_cells if not BUFFER.match(new.cells[cell][0])}
-
-    def resolve(net):
-        while net in through:
-            net = through[net]
-        return net
-
     # Nets of the new cones: those driven by a copied cell get new names
     new_net_name = {}
     for cell in sorted(new_cells):
@@ -272,7 +256,6 @@ def main():
                 new_net_name[net] = "%snet_%d" % (options.prefix, len(new_net_name))
 
     def reference(net):
-        net = resolve(net)
         if net in new_net_name:
             return "new %s" % new_net_name[net]
         if net in source_net:

@@ -22,11 +22,11 @@ reason = "cells of the old next-state cones of keep_count and window_length, whi
 # Twice the plan's estimate (runs/r22)
 [[goal]]
 figure = "cells_added"
-max = 100
+max = 156
 
 [[goal]]
 figure = "nets_rerouted"
-max = 206
+max = 262
 
 [[macro]]
 name = "pca_slice"

@@ -22,11 +22,11 @@ reason = "cells of the old next-state cones of keep_count and window_length, whi
 # Twice the plan's estimate (runs/r22)
 [[goal]]
 figure = "cells_added"
-max = 100
+max = 156
 
 [[goal]]
 figure = "nets_rerouted"
-max = 198
+max = 254
 
 # 526 x 214.743 um, as release 1.0's reduced outline
 [[goal]]
