@@ -173,3 +173,53 @@ already, R15 is settled by the sign-off set-up and the integration notes, and R1
        registers.
      - the insertion delays of the slice and of the block at each corner in the integration notes, and port skew
        within 5% of the period at every port register of both levels, from their sign-off runs (runs/r12)
+
+Release 1.1 ECO
+---------------
+
+The plan for release 1.1 (K above ``HYPS`` taken as ``HYPS``, made as an ECO on the signed-off tops) was reviewed in
+the same way before the ECO ran. Each case below is fixed in the plan as the specification's Releases section gives it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 30 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The window length and K registers load on one enable. An ECO of K's cone alone leaves the window length on the
+       old enable, which still refuses a K above ``HYPS``, so a packet with K = 16 sets K and loses its length, and
+       ``equiv`` against the patched RTL fails at the nine window length registers.
+     - high
+     - The ECO's scope is the next-state cones of all 14 registers and their shared enable, copied from the
+       synthesised patched RTL.
+     - ``equiv`` and ``rtl`` in both ECO sign-off runs (runs/r22)
+   * - E2
+     - A thirteenth bench run for the new stimulus fails the ``design`` check, which allows twelve.
+     - medium
+     - The new stimulus goes into the ``config`` and ``malformed`` runs of the patched copy.
+     - the ``design`` check in CI on ``signoff/kernite_pca_eco.toml``
+   * - E3
+     - A sign-off run from the patched copy's root finds no lock and no slice run beside it, and one from the
+       checkout's root with the released bench reads release 1.0's cases.
+     - high
+     - Every ECO sign-off runs from the checkout's root, and the patched bench reads the copy's cases at
+       ``build/eco/tests/cases``.
+     - ``lock``, ``levels`` and ``bench`` in both ECO sign-off runs and in CI
+   * - E4
+     - A design file that names copied slice RTL keeps ``levels`` from seeing a change to a slice file in the
+       checkout, so the top would sign off against a slice that no longer matches its RTL.
+     - medium
+     - ``eco/design.json`` takes only the top's files from the copy and the slice's RTL from the checkout.
+     - ``levels`` in both ECO sign-off runs
+   * - E5
+     - A K = 0 case behaves alike in both releases, so it cannot fail on release 1.0, and no port tells a clamped K
+       from a K register widened to hold 13 to 31, since both keep the whole set.
+     - low
+     - Only the clamped packets must fail on release 1.0. The clamp itself is shown by ``equiv`` against RTL that
+       clamps, in which the K register never holds a value above ``HYPS``.
+     - ``eco/cases_on_1_0.toml`` (``config``, ``malformed`` and ``pruning`` fail on release 1.0's netlists) and
+       ``equiv`` (runs/r22)

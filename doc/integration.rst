@@ -209,3 +209,43 @@ SDC           ``func`` and ``shift`` modes
 
 The SRAM views of the kit are typical only, and our timing derates them by 10%. Timing inside the block that rests on
 them is therefore an estimate, but every port arc runs to or from a standard-cell register.
+
+Release 1.1
+-----------
+
+Release 1.1 takes a control packet's K above ``HYPS`` as ``HYPS`` (Kernite-PCA interface, Configuration registers).
+It is an ECO on the signed-off top of each outline, and the slices and their views are those of release 1.0. For chip
+integration:
+
+* no pin moved. Sign-off's frozen check reads 0 changes of pins, pin order, outline and clock tree at both outlines,
+  and no cell of release 1.0 moved; only the removed cells of the old cones differ (runs/r22);
+* the LEF abstract of the top is identical to release 1.0's, byte for byte, at both outlines (runs/r22);
+* every Liberty arc of the top is still there and differs from release 1.0's by at most 1.6 ps outside the scan
+  ports (the setup of ``s_axis_tdata`` at SS). ``scan_out[3]`` moves by up to 2.4 ps (FF), because its chain ends at
+  a control register whose output the new cones now load (runs/r22).
+
+Release 1.1 is not signed off: sign-off's routing check finds 36 violations on the base top and 13 on the reduced
+top, each between a wire that the ECO routed and a neighbour (runs/r22). Its views are for integration trials until
+those are mended.
+
+``make eco`` builds release 1.1: it applies ``eco/release_1_1.patch`` to a copy of the checkout in ``build/eco``,
+synthesises the patched top there, runs the ECO on each outline's release 1.0 top (building those first where they
+are missing), signs both off and runs the project's checks on them. ``make eco-handoff`` then writes the LEF and
+Liberty views. The files, for ``OUTLINE`` empty (base) or ``_reduced``:
+
+================================================================= ===========================================
+File                                                              View
+================================================================= ===========================================
+``build/eco/build/kernite_pcaOUTLINE/final.gds``                  GDS
+``build/eco/build/kernite_pcaOUTLINE/views/kernite_pca.lef``      LEF
+``build/eco/build/kernite_pcaOUTLINE/views/kernite_pca_slow.lib`` Liberty, SS (``_fast`` FF, ``_typical`` TT)
+``build/eco/build/kernite_pcaOUTLINE/final.v``                    final netlist
+``build/eco/build/kernite_pcaOUTLINE/final.spef``                 SPEF of every corner
+``constraints/kernite_pca/func.sdc``, ``shift.sdc``               SDC of each mode, as in release 1.0
+================================================================= ===========================================
+
+The slice's files stay at ``build/pca_sliceOUTLINE`` as release 1.0 builds them.
+
+Release 1.0's top ran the setup repair of its own ECO file (``flow/kernite_pca/eco.tcl``), and the slice the one in
+``flow/lib/eco_setup.tcl``. The two repeat each other, but both stay, because each is an input of a release 1.0
+stage.

@@ -41,7 +41,7 @@ On the last symbol of a window the slice computes the metric of every new sum,
 ``M``. On a tie the lower tap wins. These peaks are the window's result.
 
 The window length ``N`` (2 to 256 symbols) and the number of kept hypotheses ``K`` (1 to ``HYPS``) are configuration
-registers. Accumulators are 32 bits, so no sum can overflow within 256 symbols.
+registers. The control packet and the rule for a ``K`` above ``HYPS`` are given under Configuration registers. Accumulators are 32 bits, so no sum can overflow within 256 symbols.
 
 Hypothesis sets and pruning
 ---------------------------
@@ -172,7 +172,7 @@ The receiver drops a packet whole, without any effect, when:
 * ``tlast`` comes at another beat than the type's length;
 * a payload beat has bit 63 set (that beat is then taken as the header of a new packet);
 * the type is not 0 to 3;
-* a control packet has ``N`` outside 2 to 256 or ``K`` outside 1 to ``HYPS``;
+* a control packet has ``N`` outside 2 to 256 or ``K`` = 0, or, in release 1.0, ``K`` above ``HYPS``;
 * an initial set names a candidate twice;
 * a data packet names a cell that the filling staging bank already holds with the same symbol number (see below).
 
@@ -238,10 +238,27 @@ Configuration registers
 Register       Bits       Reset value  Written by
 ============== ========== ============ ===================================================
 window length  9          8            control packet, bits 8:0 (2 to 256)
-K              5          4            control packet, bits 20:16 (1 to ``HYPS``)
+K              5          4            control packet, bits 20:16 (1 to ``HYPS``, see below)
 initial set    6 x HYPS   slot ``s``   initial-set packet of the cell
                           runs ``s``
 ============== ========== ============ ===================================================
+
+A dropped control packet changes neither register. The releases differ only in the ``K`` that they take:
+
+======== ================== ================================================================
+Release  ``K`` in packet    Effect of a packet whose ``N`` is 2 to 256
+======== ================== ================================================================
+1.0      0                  dropped
+1.0      1 to ``HYPS``      ``N`` and ``K`` taken
+1.0      above ``HYPS``     dropped
+1.1      0                  dropped
+1.1      1 to ``HYPS``      ``N`` and ``K`` taken
+1.1      ``HYPS + 1`` to 31 ``N`` taken, ``K`` = ``HYPS``
+======== ================== ================================================================
+
+In release 1.1 the K register never holds a value above ``HYPS``. At the ports a ``K`` of ``HYPS`` keeps the whole
+set, as any larger ``K`` would, so settings written for a block with more hypotheses (16 with four lanes) keep every
+hypothesis here.
 
 The hypothesis table (64 candidates for each of four cells) is a memory and is not cleared by a reset. It must be
 written before the first data packet that uses it. Its reset-time contents are unknown.

@@ -579,3 +579,38 @@ output is stalled. Every result beat is checked against the model.
   symbol of w. Meanwhile the stream carries the first symbol of w+1 and then a change, which is a new length
   (8), a new K or new initial sets, each in its own part. Window w+1 must keep the length, K and set of its start,
   and the change applies from w+2 on. Each hold also checks that the input moved through those five symbols.
+
+Releases
+--------
+
+Release 1.0 (commit 8d98278) is the block as planned above, signed off at both levels in both outlines.
+
+Release 1.1 changes one rule of the control packet. In release 1.0 a packet whose K lies outside 1 to ``HYPS`` is
+dropped whole, so its window length is lost with it. Settings written for a larger block, such as the planned four
+lanes with 16 hypotheses, keep every hypothesis with K = 16, and at ``LANES`` 3 such a packet was dropped. From release
+1.1 a K from ``HYPS + 1`` to 31 is taken as ``HYPS``, with the packet's window length. K = 0 and a window length
+outside 2 to 256 still drop the packet. The interface specification gives the rule of each release (Kernite-PCA
+interface, Configuration registers).
+
+The change is made as an ECO on the signed-off tops of both outlines, so that nothing else in the layout moves:
+
+* release 1.0's RTL, tests, constraints and flow scripts stay as they are, and ``make signoff`` and
+  ``make signoff-reduced`` still build and sign off release 1.0;
+* the RTL, model and test changes are ``eco/release_1_1.patch``, which make applies to a copy of the checkout in
+  ``build/eco``. The copy's cases are generated there, and its testbench reads them from there;
+* ``eco/release_1_1.tcl`` copies the next-state cones of the 14 control registers (window length and K, which share
+  one load enable) from the synthesised patched RTL into each outline's routed top, removes the old cones' cells that
+  then feed nothing, places the new cells on free sites next to those registers, and fills. It routes only the nets
+  whose pins changed and those whose wires on M1 or M2 cross a new cell. Every other signal net is held while the
+  router runs, because the router otherwise reroutes hundreds of neighbours. The clock tree, the placement of every
+  other cell, the pins and the slices stay as released;
+* each outline's ECO has its own sign-off configuration (``signoff/kernite_pca_eco.toml`` and
+  ``signoff/kernite_pca_reduced_eco.toml``) with the same limits, a ``[frozen]`` table that starts from its release
+  1.0 database, and goals of twice the planned cells added and nets routed again.
+
+In the patched copy, the ``malformed`` and ``config`` runs carry the new stimulus, because the bench has its twelve
+runs already. They send K = ``HYPS + 1``, 16 and 31, each with a new window length, a K = 0 packet that must leave
+both registers unchanged, and clamped packets inside a window that take effect at the next window start. The cases of
+``config``, ``malformed`` and ``pruning`` fail on release 1.0's netlists and pass on release 1.1's. The bench cannot
+tell a clamped K from one held above ``HYPS``, since both keep the whole set. The clamp is shown by the equivalence
+check against RTL that clamps.

@@ -48,6 +48,10 @@ r19   kernite_pca  routed       +13.8 ps         0              -9.1 ps 0       
 r20   kernite_pca  sign-off     +13.8 ps         0              +6.0 ps 0       0          69.7% 26,924, 112,955 um2 (sign-off, reduced, closing)
 r21   pca_slice    sign-off     +2.6 ps          0              +7.0 ps 0       0          52.8% 28,692, 17,521 um2 (sign-off, reduced, from empty)
 r21   kernite_pca  sign-off     +13.8 ps         0              +6.0 ps 0       0          69.7% 26,924, 112,955 um2 (sign-off, reduced, from empty)
+r22   kernite_pca  ECO 1.1      +54.7 ps         0              +8.2 ps 0       0          70.1% 26,319, 115,260 um2 (flow, 78 cells added)
+r22   kernite_pca  sign-off     +54.8 ps         0              +6.0 ps 0       36, 26     70.1% 26,319, 115,260 um2 (sign-off, release 1.1)
+r22   kernite_pca  ECO 1.1      +13.8 ps         0              +6.0 ps 0       0          69.7% 26,964, 112,955 um2 (flow, reduced)
+r22   kernite_pca  sign-off     +13.8 ps         0              +6.0 ps 0       13, 8      69.7% 26,964, 112,955 um2 (sign-off, reduced, 1.1)
 ===== ============ ============ ================ ============== ======= ======= ========== ===== ===================================
 
 r04's top also misses ``clk_bus`` by 47.8 ps on one endpoint, and r06's by 116.7 ps on 270 (stage-2 registers out of
@@ -59,4 +63,6 @@ r15's reduced top was still in detailed routing at the end of its record. r16b i
 says SIGNOFF PASS, and r17's reduced slice is signed off with its rows given up. r18 is the base outline from an empty
 build. r19's first reduced top fails sign-off in ``clocks`` and ``electrical`` only; its closing pass mends both and
 makes a hold miss of its own. r20 is the reduced top after the corrected closing pass, the first reduced top that says
-SIGNOFF PASS. r21 is the reduced outline from r18's empty build folder, which repeats r17 and r20.
+SIGNOFF PASS. r21 is the reduced outline from r18's empty build folder, which repeats r17 and r20. r22 is release 1.1, an
+ECO on both outlines' tops; its DRC column gives the routing check's violations and the deck's markers, which keep it
+from sign-off.

@@ -14,6 +14,21 @@ kernite_pca,setup_slack_ns,0.05475
 kernite_pca,synth_cells,20066
 kernite_pca,timed_endpoints,22425
 kernite_pca,wire_length_um,423109
+kernite_pca_eco,bench_prune_stall_symbol_cycles,256
+kernite_pca_eco,bench_symbol_cycles,256
+kernite_pca_eco,cell_area_um2,4140.3
+kernite_pca_eco,core_area_um2,111248
+kernite_pca_eco,die_area_um2,115260
+kernite_pca_eco,excepted_endpoints,218
+kernite_pca_eco,exceptions,14
+kernite_pca_eco,hold_slack_ns,0.006003
+kernite_pca_eco,max_delays_ns,1.96025
+kernite_pca_eco,period_ns,0.943
+kernite_pca_eco,power_mw,183.211
+kernite_pca_eco,setup_slack_ns,0.05475
+kernite_pca_eco,synth_cells,19924
+kernite_pca_eco,timed_endpoints,22425
+kernite_pca_eco,wire_length_um,423690
 kernite_pca_reduced,bench_prune_stall_symbol_cycles,256
 kernite_pca_reduced,bench_symbol_cycles,256
 kernite_pca_reduced,cell_area_um2,4182.75
@@ -29,6 +44,21 @@ kernite_pca_reduced,setup_slack_ns,0.013779
 kernite_pca_reduced,synth_cells,20066
 kernite_pca_reduced,timed_endpoints,22425
 kernite_pca_reduced,wire_length_um,447324
+kernite_pca_reduced_eco,bench_prune_stall_symbol_cycles,256
+kernite_pca_reduced_eco,bench_symbol_cycles,256
+kernite_pca_reduced_eco,cell_area_um2,4185.28
+kernite_pca_reduced_eco,core_area_um2,108981
+kernite_pca_reduced_eco,die_area_um2,112955
+kernite_pca_reduced_eco,excepted_endpoints,218
+kernite_pca_reduced_eco,exceptions,14
+kernite_pca_reduced_eco,hold_slack_ns,0.005972
+kernite_pca_reduced_eco,max_delays_ns,1.96025
+kernite_pca_reduced_eco,period_ns,0.943
+kernite_pca_reduced_eco,power_mw,183.966
+kernite_pca_reduced_eco,setup_slack_ns,0.013755
+kernite_pca_reduced_eco,synth_cells,19924
+kernite_pca_reduced_eco,timed_endpoints,22425
+kernite_pca_reduced_eco,wire_length_um,447706
 pca_slice,bench_prune_stall_symbol_cycles,256
 pca_slice,bench_symbol_cycles,256
 pca_slice,cell_area_um2,4392.53
