@@ -10,6 +10,9 @@ ECO_PATCH := eco/release_1_1.patch
 ECO_COPIED := rtl tb tests model flow constraints scripts designs eco doc design.json Makefile
 ECO_COPY_FILES := $(filter-out %.pyc,$(shell find $(ECO_COPIED) -type f -not -path '*__pycache__*' 2>/dev/null | sort))
 ECO_OUTLINES := kernite_pca kernite_pca_reduced
+# Mending rounds after the ECO's route: each checks the routed nets' area and
+# routes the nets of its markers again; the last round only checks.
+ECO_MEND_ROUNDS := 0 1 2 3 4 5 6 7 8
 ECO_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
 	asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram7_256x32.lef)
 
@@ -64,15 +67,20 @@ build/eco/build/$(1)/plan.txt: build/eco/build/$(1)/eco.stamp
 
 build/eco/build/$(1)/final.odb: build/eco/build/$(1)/plan.txt
 	@echo "eco $(1)"
-	@cd $(ECO_DIR) && for step in edit route report; do \
+	@cd $(ECO_DIR) && rm -f build/$(1)/eco_mend_*.log build/$(1)/eco_check_*.log && clean= && \
+	for step in edit route $$(foreach round,$$(ECO_MEND_ROUNDS),check_$$(round) mend_$$(round)) fill report; do \
+		case $$$$step in check_*|mend_*) if [ -n "$$$$clean" ]; then continue; fi;; esac; \
+		if [ $$$$step = mend_$$(lastword $$(ECO_MEND_ROUNDS)) ]; then continue; fi; \
 		start=$$$$(date +%s); \
-		if ECO_STEP=$$$$step LEVEL=$(1) START_DB=../$(1)/final.odb EDITS=build/$(1)/edits.tcl \
+		if ECO_STEP=$$$${step%%_*} ECO_ROUND=$$$${step#*_} ECO_ROUNDS=$$(lastword $$(ECO_MEND_ROUNDS)) \
+			LEVEL=$(1) START_DB=../$(1)/final.odb EDITS=build/$(1)/edits.tcl \
 			openroad -no_init -threads $(THREADS) -exit eco/release_1_1.tcl > build/$(1)/eco_$$$$step.log 2>&1; then \
 			echo "elapsed $$$$(( $$$$(date +%s) - start )) s" >> build/$(1)/eco_$$$$step.log; \
-			grep -h "^eco: [0-9]\|^timing:\|^route:" build/$(1)/eco_$$$$step.log || true; \
+			grep -h "^eco: [0-9]\|^timing:\|^route:\|^mend:" build/$(1)/eco_$$$$step.log || true; \
 		else \
 			tail -20 build/$(1)/eco_$$$$step.log; exit 1; \
 		fi; \
+		if grep -q "^mend: clean" build/$(1)/eco_$$$$step.log; then clean=1; fi; \
 	done
 
 build/eco/build/$(1)/final.gds: build/eco/build/$(1)/final.odb

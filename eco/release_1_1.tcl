@@ -4,15 +4,34 @@ source flow/lib/extract.tcl
 
 set ::clock_tree_built 1
 
-# Three sessions (ECO_STEP): "edit" changes the signed-off database and places
-# the new cells, with the changed nets unrouted; "route" routes those nets with
-# every other net held, fills and writes the final views; "report" times the
-# final database.
+# Sessions (ECO_STEP): "edit" changes the signed-off database and places the
+# new cells, with the changed nets unrouted; "route" routes those nets with
+# every other net held; in each mending round, "check" reads the routed nets'
+# area with every net released and lists the nets of its markers, and "mend"
+# routes those again; "fill" fills and writes the final views; "report" times
+# the final database.
 set step $::env(ECO_STEP)
-if {$step ni {edit route report}} {
-  fail "ECO_STEP is edit, route or report, not $step"
+if {$step ni {edit route check mend fill report}} {
+  fail "ECO_STEP is edit, route, check, mend, fill or report, not $step"
 }
 set prefix eco11_
+
+# Lists of net names between the sessions, one a line.
+proc read_names {file} {
+  global out
+  set handle [open $out/$file]
+  set names [split [string trim [read $handle]] \n]
+  close $handle
+  return $names
+}
+
+proc write_names {file names} {
+  global out
+  set handle [open $out/$file.tmp w]
+  puts $handle [join $names \n]
+  close $handle
+  file rename -force $out/$file.tmp $out/$file
+}
 
 if {$step eq "edit"} {
 
@@ -224,6 +243,7 @@ if {$step eq "report"} {
 # the router runs: it is made special, with its routed shapes copied as special
 # wires, which the router takes as fixed. Its own wire is set aside meanwhile
 # and given back on release.
+if {$step eq "route"} {
 load_stage eco_edited
 source flow/$level/clock.tcl
 set ::eco_added [instances_named ${prefix}cell_*]
@@ -235,6 +255,7 @@ set rerouted [lmap net [[block] getNets] {
   $net getName
 }]
 puts "eco: [llength $::eco_added] new cells, [llength $rerouted] nets to route"
+}
 
 proc hold_net {net} {
   set swire [odb::dbSWire_create $net ROUTED]
@@ -293,6 +314,7 @@ proc release_net {net} {
   unset ::held_guides($net)
 }
 
+if {$step eq "route"} {
 # A wire on M1 or M2 over a new cell would meet its pins and cannot move while
 # held (r22's reduced top: a short on M2 at a new cell), so such a net is
 # routed again instead.
@@ -357,6 +379,7 @@ global_route -congestion_iterations 50 -congestion_report_file $out/congestion_e
 # free) once held nets were in the database.
 foreach point [[block] getAccessPoints] {
   odb::dbAccessPoint_destroy $point
+}
 }
 
 # A detailed route on a routed top can stop on a pin without an access point
@@ -444,42 +467,301 @@ proc reroute {nets} {
 # A marker that names no routed net lies between held wires, the rails and
 # the cells, all as release 1.0 left them; sign-off's routing and DRC checks
 # judge those.
-for {set routes 1} {1} {incr routes} {
-  if {$routes > 4} {
-    write_db $out/eco_failed.odb
-    fail "detailed route did not end clean in four runs"
+proc route_held {} {
+  global out
+  for {set routes 1} {1} {incr routes} {
+    if {$routes > 4} {
+      write_db $out/eco_failed.odb
+      fail "detailed route did not end clean in four runs"
+    }
+    set stopped [eco_detailed_route]
+    if {[llength $stopped] > 0} {
+      reroute $stopped
+      continue
+    }
+    set markers [detailed_route_num_drvs]
+    set nets [routed_marker_nets $out/eco11_drc.rpt]
+    set released 0
+    foreach net $nets {
+      if {[lsearch -exact $::held $net] >= 0} {
+        incr released
+      }
+    }
+    puts "route: $markers markers after detailed route $routes, [llength $nets] nets in those on routed nets, $released of them held"
+    if {[llength $nets] == 0} {
+      return $markers
+    }
+    if {$released == 0} {
+      write_db $out/eco_failed.odb
+      fail "$markers router markers between routed nets after the ECO"
+    }
+    reroute $nets
   }
-  set stopped [eco_detailed_route]
-  if {[llength $stopped] > 0} {
-    reroute $stopped
-    continue
+}
+
+if {$step eq "route"} {
+  set markers [route_held]
+  foreach net $::held {
+    release_net $net
   }
-  set markers [detailed_route_num_drvs]
-  set nets [routed_marker_nets $out/eco11_drc.rpt]
-  set released 0
-  foreach net $nets {
-    if {[lsearch -exact $::held $net] >= 0} {
-      incr released
+  set ::held {}
+  puts "eco: [llength [lsort -unique $rerouted]] nets routed, held nets released"
+  puts "route: $markers markers after the ECO, none on a routed net"
+  write_names eco_route_nets.txt [lsort -unique $rerouted]
+  save_stage eco_routed
+  exit
+}
+
+# MENDING
+# The router takes a held wire as a fixed shape, and leaves out the corner and
+# end-of-line rules between it and a routed wire: r22's first ECO tops came
+# out of this route with 36 (base) and 13 (reduced) such violations by
+# sign-off's count, each between a routed net and a held one. So each mending
+# round first reads the routed nets' area with every net released, by the
+# router's own checker in a session of its own; then it routes again the
+# routed nets of each marker between two nets, with the other routed nets and
+# every neighbour that a marker has named so far kept as routed nets (wires
+# and guides kept, so that the router reads them under every rule and moves
+# them only where it finds a marker), and every other net held. A marker that
+# names no routed net is release 1.0's, or this checker's alone (sign-off's
+# routing check reads the layout afresh), and is counted and left. In the
+# first rounds of r22 that routed the held neighbours again as well, the count
+# did not fall (53, 43 and 41 nets in three rounds on the base top): each
+# rerouted neighbour met other held wires.
+proc routed_area {names margin} {
+  set xs {}
+  set ys {}
+  set iterator [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  foreach name $names {
+    set net [[block] findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    $iterator begin [$net getWire]
+    while {[$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        lappend xs [$shape xMin] [$shape xMax]
+        lappend ys [$shape yMin] [$shape yMax]
+      }
     }
   }
-  puts "route: $markers markers after detailed route $routes, [llength $nets] nets in those on routed nets, $released of them held"
-  if {[llength $nets] == 0} {
-    break
+  odb::delete_dbWirePathItr $iterator
+  if {[llength $xs] == 0} {
+    fail "no routed wire to check"
   }
-  if {$released == 0} {
-    write_db $out/eco_failed.odb
-    fail "$markers router markers between routed nets after the ECO"
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  return [list [expr {[lindex $xs 0] - $margin}] [expr {[lindex $ys 0] - $margin}] \
+    [expr {[lindex $xs end] + $margin}] [expr {[lindex $ys end] + $margin}]]
+}
+
+# The markers between two nets, one of them routed here, give the routed nets
+# to route again and their neighbours in the marker, which stay routed nets in
+# the next route. A marker on one net alone is counted and left: the router
+# reads none on the same wires, and sign-off's routing check lists pairs.
+proc checked_marker_nets {file routed} {
+  set route {}
+  set keep {}
+  set single 0
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set names [regexp -all -inline -line {^\s*srcs: (.*)$} $text]
+  if {[regexp -all {violation type:} $text] != [llength $names] / 2} {
+    fail "$file: a marker without its sources"
+  }
+  foreach {match sources} $names {
+    set marker {}
+    foreach {item name} [regexp -all -inline {net:(\S+)} $sources] {
+      set net [[block] findNet $name]
+      if {$net eq "NULL"} {
+        set net [[block] findNet [string map {\\ ""} $name]]
+      }
+      if {$net eq "NULL"} {
+        fail "$file: no net $name"
+      }
+      if {$net ni $marker} {
+        lappend marker $net
+      }
+    }
+    set on_routed [lmap net $marker {
+      if {![dict exists $routed [$net getName]]} continue
+      set net
+    }]
+    if {[llength $on_routed] == 0} {
+      continue
+    }
+    if {[llength $marker] < 2} {
+      incr single
+      continue
+    }
+    foreach net $marker {
+      if {[$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {$net in $on_routed} {
+        if {$net ni $route} {
+          lappend route $net
+        }
+      } elseif {$net ni $keep} {
+        lappend keep $net
+      }
+    }
+  }
+  return [list $route $keep $single]
+}
+
+# Each round is two sessions, "check" and "mend": the router reads the design
+# once a session, so a check in the session of a route would still see the
+# held nets as special, and a route in the session of a check would see no net
+# held. ECO_ROUND counts the rounds; the check of the last may only find the
+# area clean.
+
+# The shapes of a net's wire, in order, to tell whether the router moved it.
+proc wire_shapes {net} {
+  set shapes {}
+  if {[$net getWire] eq "NULL"} {
+    return $shapes
+  }
+  set iterator [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  $iterator begin [$net getWire]
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+      } else {
+        set layers [list [[$shape getTechLayer] getName]]
+      }
+      lappend shapes [list $layers [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  odb::delete_dbWirePathItr $iterator
+  return $shapes
+}
+
+if {$step in {check mend}} {
+  set round $::env(ECO_ROUND)
+  set from [expr {$round == 0 ? "eco_routed" : "eco_mended"}]
+  load_stage $from
+  source flow/$level/clock.tcl
+  set rerouted [read_names [expr {$round == 0 ? "eco_route_nets.txt" : "eco_rerouted.txt"}]]
+}
+
+if {$step eq "check"} {
+  set routed [dict create]
+  foreach name $rerouted {
+    dict set routed $name 1
+  }
+  set area [routed_area [dict keys $routed] [dbu 1.0]]
+  set category eco11_check_$round
+  drt::check_drc -box $area -output_file $out/$category.rpt -marker_name $category
+  set markers [[[block] findMarkerCategory $category] getMarkerCount]
+  lassign [checked_marker_nets $out/$category.rpt $routed] nets keep single
+  puts [format "mend: %d markers in the routed area (%.1f x %.1f um) after round %d: %d on one routed net, left; %d routed nets and %d neighbours in those between nets" \
+    $markers [microns [expr {[lindex $area 2] - [lindex $area 0]}]] \
+    [microns [expr {[lindex $area 3] - [lindex $area 1]}]] $round $single [llength $nets] [llength $keep]]
+  write_names eco_mend_nets.txt [lmap net $nets {$net getName}]
+  # The neighbours of every round stay routed nets in the later rounds too.
+  set kept [expr {$round == 0 ? {} : [read_names eco_mend_neighbours.txt]}]
+  foreach net $keep {
+    if {[$net getName] ni $kept} {
+      lappend kept [$net getName]
+    }
+  }
+  write_names eco_mend_neighbours.txt $kept
+  if {[llength $nets] == 0} {
+    if {$round == 0} {
+      file copy -force $out/eco_routed.odb $out/eco_mended.odb
+      write_names eco_rerouted.txt $rerouted
+    }
+    puts "mend: clean after round $round"
+  } elseif {$round == $::env(ECO_ROUNDS)} {
+    fail "markers on routed nets after $round rounds of mending"
+  }
+  exit
+}
+
+if {$step eq "mend"} {
+  set nets [lmap name [read_names eco_mend_nets.txt] {
+    set net [[block] findNet $name]
+    if {$net eq "NULL"} {
+      fail "no net $name to mend"
+    }
+    set net
+  }]
+  # The neighbours that the checks named stay routed nets, wires and guides
+  # kept, so that the router reads them under every rule and moves them only
+  # where it finds a marker. Every other net is held. (With every net that had
+  # a wire within 0.2 um of a wire to route kept routed as well, 2,215 on the
+  # base top, the router moved 84 of them in one round.)
+  set neighbours {}
+  foreach name [read_names eco_mend_neighbours.txt] {
+    set net [[block] findNet $name]
+    if {$net eq "NULL"} {
+      fail "no net $name to keep routed"
+    }
+    if {$net ni $neighbours && $net ni $nets} {
+      lappend neighbours $net
+    }
+  }
+  set before [dict create]
+  foreach net $neighbours {
+    dict set before [$net getName] [lsort [wire_shapes $net]]
+  }
+  # The nets that the ECO routed stay routed nets too, so that a neighbour
+  # that the router moves meets them under every rule.
+  set routed [dict create]
+  foreach name $rerouted {
+    dict set routed $name 1
+  }
+  set ::held {}
+  foreach net [[block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL" ||
+        [dict exists $routed [$net getName]] || [dict exists $before [$net getName]]} {
+      continue
+    }
+    hold_net $net
+    lappend ::held $net
+  }
+  puts "mend: [llength $nets] nets to route, [llength $neighbours] neighbours and [expr {[dict size $routed] - [llength $nets]}] other routed nets kept routed, [llength $::held] held"
+  # As in the route: with stored access points and held nets, the router
+  # crashed at its end.
+  foreach point [[block] getAccessPoints] {
+    odb::dbAccessPoint_destroy $point
   }
   reroute $nets
+  set markers [route_held]
+  foreach net $::held {
+    release_net $net
+  }
+  set ::held {}
+  set moved 0
+  dict for {name shapes} $before {
+    if {[lsort [wire_shapes [[block] findNet $name]]] ne $shapes} {
+      lappend rerouted $name
+      incr moved
+    }
+  }
+  puts "mend: round [expr {$round + 1}] routed [llength $nets] nets again and changed $moved of their neighbours, $markers router markers, none on a routed net"
+  write_names eco_rerouted.txt [lsort -unique $rerouted]
+  save_stage eco_mended
+  exit
 }
-
-foreach net $::held {
-  release_net $net
-}
-puts "eco: [llength [lsort -unique $rerouted]] nets routed, [llength $::held] held nets released"
-puts "route: $markers markers after the ECO, none on a routed net"
 
 # FILL AND FINAL VIEWS
+load_stage eco_mended
+source flow/$level/clock.tcl
+puts "eco: [llength [read_names eco_rerouted.txt]] nets routed in all"
 filler_placement $filler_cells
 global_connect
 check_placement -verbose
