@@ -16,7 +16,7 @@ ECO_MEND_ROUNDS := 0 1 2 3 4 5 6 7 8
 ECO_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
 	asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram7_256x32.lef)
 
-.PHONY: eco eco-copy eco-plan eco-signoff eco-checks eco-handoff eco-release eco-cases-on-1.0 \
+.PHONY: eco eco-copy eco-plan eco-pictures eco-signoff eco-checks eco-handoff eco-release eco-cases-on-1.0 \
 	check-release-1.0-stamps eco-spine-hold \
 	$(addprefix eco-,$(ECO_OUTLINES)) $(addprefix eco-signoff-,$(ECO_OUTLINES))
 
@@ -93,6 +93,15 @@ $(eval $(call eco_rules,kernite_pca,pca_slice))
 $(eval $(call eco_rules,kernite_pca_reduced,pca_slice_reduced))
 
 eco-plan: $(foreach level,$(ECO_OUTLINES),build/eco/build/$(level)/plan.txt)
+
+# A small PNG of each ECO's area for the run record: release 1.0's cells, the
+# new cells and the wires of the nets that the ECO routed
+runs/%_eco.png: build/eco/build/%/final.odb eco/eco_picture.tcl eco/eco_picture.py
+	ODB=build/eco/build/$*/final.odb NETS=build/eco/build/$*/eco_rerouted.txt OUT=build/eco/build/$*/eco_boxes.txt \
+		$(OPENROAD) eco/eco_picture.tcl > /dev/null
+	klayout -zz -r eco/eco_picture.py -rd boxes=build/eco/build/$*/eco_boxes.txt -rd out=$@ -rd width=900
+
+eco-pictures: $(foreach level,$(ECO_OUTLINES),runs/$(level)_eco.png)
 
 # SIGN-OFF
 # The slice's own sign-off must have passed on the released slice; it runs
