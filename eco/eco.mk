@@ -55,7 +55,7 @@ $(ECO_DIR)/build/kernite_pca/synth.v: $(ECO_DIR)/copied
 # it to the signed-off database, places and routes the new cells, and fills.
 define eco_rules
 build/eco/build/$(1)/eco.stamp: build/$(1)/final.odb build/$(1)/final.v $(ECO_DIR)/build/kernite_pca/synth.v \
-		eco/plan_cones.py eco/registers.txt eco/release_1_1.tcl $(FLOW_LIB) flow/kernite_pca/setup.tcl \
+		eco/plan_cones.py eco/registers.txt eco/release_1_1.tcl eco/routing_marks.txt $(FLOW_LIB) flow/kernite_pca/setup.tcl \
 		flow/kernite_pca/clock.tcl FORCE
 	$$(update_stamp)
 

@@ -670,6 +670,34 @@ if {$step eq "check"} {
   puts [format "mend: %d markers in the routed area (%.1f x %.1f um) after round %d: %d on one routed net, left; %d routed nets and %d neighbours in those between nets" \
     $markers [microns [expr {[lindex $area 2] - [lindex $area 0]}]] \
     [microns [expr {[lindex $area 3] - [lindex $area 1]}]] $round $single [llength $nets] [llength $keep]]
+  # Once the routed nets are clean, the nets that eco/routing_marks.txt names
+  # for this outline are routed again in a round of their own, with their
+  # neighbours kept routed: markers of sign-off's routing check between two
+  # nets of release 1.0 that this checker reads among many of its own there.
+  if {[llength $nets] == 0} {
+    set handle [open eco/routing_marks.txt]
+    foreach line [split [read $handle] \n] {
+      if {[regexp {^\s*(#|$)} $line]} {
+        continue
+      }
+      if {[llength $line] != 3} {
+        fail "eco/routing_marks.txt: a line is an outline, a net and its neighbour: $line"
+      }
+      lassign $line outline name neighbour
+      if {$outline ne $level || [dict exists $routed $name]} {
+        continue
+      }
+      foreach {kind net_name} [list route $name keep $neighbour] {
+        set net [[block] findNet $net_name]
+        if {$net eq "NULL"} {
+          fail "eco/routing_marks.txt: no net $net_name in $level"
+        }
+        lappend [expr {$kind eq "route" ? "nets" : "keep"}] $net
+      }
+      puts "mend: $name routed again, with $neighbour kept routed, as eco/routing_marks.txt names"
+    }
+    close $handle
+  }
   write_names eco_mend_nets.txt [lmap net $nets {$net getName}]
   # The neighbours of every round stay routed nets in the later rounds too.
   set kept [expr {$round == 0 ? {} : [read_names eco_mend_neighbours.txt]}]
