@@ -221,12 +221,13 @@ integration:
   and no cell of release 1.0 moved; only the removed cells of the old cones differ (runs/r22);
 * the LEF abstract of the top is identical to release 1.0's, byte for byte, at both outlines (runs/r22);
 * every Liberty arc of the top is still there and differs from release 1.0's by at most 1.6 ps outside the scan
-  ports (the setup of ``s_axis_tdata`` at SS). ``scan_out[3]`` moves by up to 2.4 ps (FF), because its chain ends at
-  a control register whose output the new cones now load (runs/r22).
+  ports (the setup of ``s_axis_tdata`` at SS, base; 0.9 ps on the reduced top). ``scan_out[3]`` moves by up to
+  2.7 ps, because its chain ends at a control register whose output the new cones now load (runs/r22).
 
-Release 1.1 is not signed off: sign-off's routing check finds 36 violations on the base top and 13 on the reduced
-top, each between a wire that the ECO routed and a neighbour (runs/r22). Its views are for integration trials until
-those are mended.
+Release 1.1 signs off at both outlines: both ECO tops say SIGNOFF PASS in their own configurations
+(``signoff/kernite_pca_eco.toml``, ``signoff/kernite_pca_reduced_eco.toml``; runs/r22). The ECO routed 176 nets on
+the base top and 161 on the reduced top, between the new cells, the registers that they feed and the cells that
+drive them (runs/kernite_pca_eco.png, runs/kernite_pca_reduced_eco.png).
 
 ``make eco`` builds release 1.1: it applies ``eco/release_1_1.patch`` to a copy of the checkout in ``build/eco``,
 synthesises the patched top there, runs the ECO on each outline's release 1.0 top (building those first where they

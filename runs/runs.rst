@@ -52,6 +52,10 @@ r22   kernite_pca  ECO 1.1      +54.7 ps         0              +8.2 ps 0       
 r22   kernite_pca  sign-off     +54.8 ps         0              +6.0 ps 0       36, 26     70.1% 26,319, 115,260 um2 (sign-off, release 1.1)
 r22   kernite_pca  ECO 1.1      +13.8 ps         0              +6.0 ps 0       0          69.7% 26,964, 112,955 um2 (flow, reduced)
 r22   kernite_pca  sign-off     +13.8 ps         0              +6.0 ps 0       13, 8      69.7% 26,964, 112,955 um2 (sign-off, reduced, 1.1)
+r22b  kernite_pca  ECO 1.1      +54.7 ps         0              +8.3 ps 0       0          70.1% 26,319, 115,260 um2 (flow, mending rounds)
+r22b  kernite_pca  sign-off     +54.8 ps         0              +6.3 ps 0       0, 0       70.1% 26,319, 115,260 um2 (sign-off, release 1.1)
+r22b  kernite_pca  ECO 1.1      +13.8 ps         0              +6.0 ps 0       0          69.7% 26,964, 112,955 um2 (flow, reduced, mending rounds)
+r22b  kernite_pca  sign-off     +13.8 ps         0              +6.0 ps 0       0, 0       69.7% 26,964, 112,955 um2 (sign-off, reduced, 1.1)
 ===== ============ ============ ================ ============== ======= ======= ========== ===== ===================================
 
 r04's top also misses ``clk_bus`` by 47.8 ps on one endpoint, and r06's by 116.7 ps on 270 (stage-2 registers out of
@@ -64,5 +68,5 @@ says SIGNOFF PASS, and r17's reduced slice is signed off with its rows given up.
 build. r19's first reduced top fails sign-off in ``clocks`` and ``electrical`` only; its closing pass mends both and
 makes a hold miss of its own. r20 is the reduced top after the corrected closing pass, the first reduced top that says
 SIGNOFF PASS. r21 is the reduced outline from r18's empty build folder, which repeats r17 and r20. r22 is release 1.1, an
-ECO on both outlines' tops; its DRC column gives the routing check's violations and the deck's markers, which keep it
-from sign-off.
+ECO on both outlines' tops; its DRC column gives the routing check's violations and the deck's markers, which kept it
+from sign-off. r22b is the same ECO with its mending rounds, at f328b30: both ECO tops say SIGNOFF PASS.

@@ -21,14 +21,14 @@ kernite_pca_eco,core_area_um2,111248
 kernite_pca_eco,die_area_um2,115260
 kernite_pca_eco,excepted_endpoints,218
 kernite_pca_eco,exceptions,14
-kernite_pca_eco,hold_slack_ns,0.006003
+kernite_pca_eco,hold_slack_ns,0.006292
 kernite_pca_eco,max_delays_ns,1.96025
 kernite_pca_eco,period_ns,0.943
 kernite_pca_eco,power_mw,183.211
 kernite_pca_eco,setup_slack_ns,0.05475
 kernite_pca_eco,synth_cells,19924
 kernite_pca_eco,timed_endpoints,22425
-kernite_pca_eco,wire_length_um,423690
+kernite_pca_eco,wire_length_um,423687
 kernite_pca_reduced,bench_prune_stall_symbol_cycles,256
 kernite_pca_reduced,bench_symbol_cycles,256
 kernite_pca_reduced,cell_area_um2,4182.75

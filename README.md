@@ -32,15 +32,18 @@ same build, it passed.
 its window length (doc/interface.rst, Configuration registers). It is a functional ECO on the signed-off top of each
 outline (eco/, runs/r22): the next-state cones of the 14 window length and K registers are copied from the
 synthesised patched RTL, 78 cells are added and 39 (38 in the reduced outline) removed beside those registers, and
-only the nets whose pins changed or whose wires crossed a new cell are routed again (169 and 160), with every other
-wire held. The clock tree, the placement of every other cell, the pins and the slices are release 1.0's. **Release
-1.1 is not signed off.** Each ECO top passes every check of its own configuration but one: sign-off's routing check
-finds 36 violations on the base top and 13 on the reduced top, corner spacing and end-of-line rules, each between a
-wire routed by the ECO and a held neighbour, because the router saw the held wires without those rules. They stand
-in signoff/pending. The project's checks pass on both ECO tops, the new cases fail on release 1.0's netlists and
-pass on release 1.1's, and the hand-off views build. Release 1.0 stays buildable from the same checkout: `make
-signoff` and `make signoff-reduced` build it, and no input of a release 1.0 stage has changed (`make
-check-release-1.0-stamps`).
+only the nets whose pins changed or whose wires crossed a new cell are routed (169 and 160), with every other wire
+held. Mending rounds then route again the routed nets that the router's own checker, with every net released, finds
+in a corner-spacing or end-of-line violation with a neighbour (four rounds on the base top, the last for one pair of
+release 1.0 nets that sign-off named; two on the reduced top): 176 and 161 nets are routed in all. The clock tree,
+the placement of every other cell, the pins and the slices are release 1.0's. **Release 1.1 signs off at both
+outlines**: both ECO tops say SIGNOFF PASS in their own configurations, with the frozen check clean and the ECO's
+goals met, and again with the release bars (runs/r22, commit f328b30). The project's checks pass on both ECO tops,
+the new cases fail on release 1.0's netlists and pass on release 1.1's, and the hand-off views build. Release 1.0 stays buildable from
+the same checkout: `make signoff` and `make signoff-reduced` build it, and no input of a release 1.0 stage has
+changed (`make check-release-1.0-stamps`).
+
+![release 1.1 ECO area of the base top: new cells red, wires that the ECO routed blue, run r22](runs/kernite_pca_eco.png)
 
 ## Targets and results
 
@@ -75,22 +78,25 @@ that the run was made from.
 
 ### Release 1.1
 
-Figures of the ECO tops from their sign-off runs and the project's checks (runs/r22, commit b6876ae).
+Figures of the ECO tops from their sign-off runs and the project's checks (runs/r22; base commit f328b30, reduced
+797fcf4, whose script f328b30 repeats on the reduced top byte for byte).
 
 | Target | Specification | Base outline | Reduced outline |
 | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass; routing (36 violations) and drc (26 markers) fail, pending | SIGNOFF FAIL: 28 checks pass; routing (13) and drc (8) fail, pending |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 30 checks pass, 4 not applicable | SIGNOFF PASS: 30 checks pass, 4 not applicable |
+| Release bars | `signoff run --release` | SIGNOFF PASS: 31 checks pass, the record's 17 figures equal | SIGNOFF PASS: 31 checks pass, the record's 17 figures equal |
 | Core clock, SS | 943 ps | +54.8 ps | +13.8 ps |
-| Hold, FF | 8 ps uncertainty | +6.0 ps | +6.0 ps |
-| Flat timing | both modes, SS and FF | func setup +11.0 ps, hold +21.9 ps (SS) and +6.0 ps (FF); shift hold +30.9 ps and +6.0 ps | func setup +2.6 ps, hold +25.6 ps (SS) and +6.0 ps (FF); shift hold +25.6 ps and +6.0 ps |
+| Hold, FF | 8 ps uncertainty | +6.3 ps | +6.0 ps |
+| Flat timing | both modes, SS and FF | func setup +11.0 ps, hold +22.1 ps (SS) and +6.3 ps (FF); shift hold +30.9 ps and +6.3 ps | func setup +2.6 ps, hold +25.6 ps (SS) and +6.0 ps (FF); shift hold +25.6 ps and +6.0 ps |
 | Frozen | pins, pin order, outline, clock tree, placement | 0 changes; 39 removed cells listed | 0 changes; 38 removed cells listed |
-| ECO size | at most twice the plan (78 cells; 131 and 127 nets) | 78 cells added, 207 nets rerouted (at most 262) | 78 cells added, 198 nets rerouted (at most 254) |
-| Port skew, top | 47.15 ps (clk_core), 50.86 ps (clk_bus) | 30.1 ps, 43.5 ps | 36.1 ps, 13.3 ps |
+| ECO size | at most twice the plan (78 cells; 131 and 127 nets) | 78 cells added, 224 nets rerouted (at most 262) | 78 cells added, 200 nets rerouted (at most 254) |
+| Routing, DRC | see the specification | 0 violations; 0 markers in the judged rules | 0 violations; 0 markers in the judged rules |
+| Port skew, top | 47.15 ps (clk_core), 50.86 ps (clk_bus) | 30.1 ps, 43.4 ps | 36.1 ps, 13.3 ps |
 | Clock slew | 60 ps at TT | 48.9 ps | 55.6 ps |
 | IR drop | top 1.8% | 1.19% | 0.99% |
 | Scan, reset, SLVT, channels | the project's checks | pass: 105 chains, longest 266; SLVT 0.08% | pass: 105 chains, longest 266; SLVT 0.09% |
 | New cases | fail on 1.0, pass on 1.1 | `config`, `malformed`, `pruning` fail on 1.0's netlists, every run passes on 1.1's | the same netlist logic |
-| Hand-off views | LEF, Liberty at SS, TT, FF | LEF identical to 1.0's; arcs within 1.6 ps outside scan | LEF identical; arcs within 0.9 ps outside scan |
+| Hand-off views | LEF, Liberty at SS, TT, FF | LEF identical to 1.0's; arcs within 1.6 ps outside scan, `scan_out[3]` 2.7 ps | LEF identical; arcs within 0.9 ps outside scan, `scan_out[3]` 2.2 ps |
 
 ## Closed and open
 
@@ -99,13 +105,10 @@ GDS with an ECO stage and, for the reduced outline, a closing pass; sign-off of 
 project's checks on the same databases; the base outline again from an empty build with the release bars passing at
 both levels (runs/r18); the reduced outline from the same build folder and the release bars at its levels (runs/r20,
 runs/r21); the hand-off views of both outlines. For release 1.1: the patch, the ECO on both outlines' tops with
-their plan, the new cases and their failure on release 1.0, the project's checks on both ECO tops and their hand-off
-views (runs/r22).
+their plan and mending rounds, sign-off of both ECO tops with the release bars, the new cases and their failure on release 1.0, the
+project's checks on both ECO tops and their hand-off views (runs/r22).
 
 Open:
-- release 1.1 is not signed off: sign-off's routing and drc checks find corner-spacing and end-of-line violations
-  between the ECO's wires and held neighbours (36 and 26 on the base top, 13 and 8 on the reduced top), listed in
-  signoff/pending; the release bars were not run on it (runs/r22).
 - at LANES = 5 the top exceeds its planned size and the slice's chains their length (runs/r13).
 
 ## Documents
@@ -137,8 +140,10 @@ signoff/kernite_pca_eco.toml and signoff/kernite_pca_reduced_eco.toml from the c
 checks in the copy on both ECO tops, and checks that no release 1.0 stage stamp changed. `make eco-handoff` writes
 the LEF and Liberty views of both ECO tops, `make eco-release` applies the release bars, `make eco-cases-on-1.0`
 runs the patched cases at gate level on release 1.0's netlists (where the runs with a K above HYPS must fail) and
-`make eco-spine-hold` reads flat hold slack at the spine stages' slice-facing registers. CI runs the patched bench
-(`signoff run signoff/kernite_pca_eco.toml --only lock,design,bench`) on the copy that `make eco-copy` prepares.
+`make eco-spine-hold` reads flat hold slack at the spine stages' slice-facing registers. `make eco-pictures` draws
+each ECO's area into runs/. The two ECOs run one after the other: a check session of the mending rounds reached
+28 GB. CI runs the patched bench (`signoff run signoff/kernite_pca_eco.toml --only lock,design,bench`) on the copy
+that `make eco-copy` prepares.
 
 The reduced outline, which gives the northern strip to the RF front-end block, is built by `make signoff-reduced`.
 It lays out each level again as `LEVEL_reduced` (build/LEVEL_reduced, the same stage targets) from the base build's
