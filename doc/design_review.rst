@@ -223,3 +223,58 @@ the same way before the ECO ran. Each case below is fixed in the plan as the spe
        clamps, in which the K register never holds a value above ``HYPS``.
      - ``eco/cases_on_1_0.toml`` (``config``, ``malformed`` and ``pruning`` fail on release 1.0's netlists) and
        ``equiv`` (runs/r22)
+
+Release 1.2 spare cells
+-----------------------
+
+The plan for release 1.2 (spare cells at every level of both outlines, added as an ECO on the signed-off databases)
+was reviewed in the same way before any spare was placed. Each case below is fixed in the plan as the specification's
+Releases section gives it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 30 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A slice with about 280 spares, 40 of them flops, is compared with its start by a ``[frozen]`` table that keeps
+       the clock tree and logic with no exception. The clock tree check counts each added flop and clock gate, and
+       logic allows only sizes, buffers, inverter pairs, clones and pin swaps, so the check fails on the spares
+       alone.
+     - high
+     - Where the check names spares, they are listed under ``except`` as ``spare_*`` with the reason, and nothing
+       else is.
+     - ``frozen`` in each level's 1.2 sign-off (runs/r23)
+   * - S2
+     - The first plan's spare gates were the fractional drives (NAND2xp5, NOR2xp33, AOI22xp5, OAI22xp5, XOR2xp5),
+       which the flow keeps off its cell list for pin access. A NOR2xp33 at SS rises in 197 ps into 5.76 fF and in
+       386 ps into 11.52 fF, so a used spare with 30 um of wire and its loads reaches the 320 ps slew limit, and a
+       metal-only change cannot upsize it.
+     - high
+     - Spares are x1 drives (NAND2x1, NOR2x1, AOI22x1, OAI22x1, XOR2x1), which the flow already places.
+     - the spare report (``make spares-report``), and ``electrical`` in the sign-off of a metal-only change
+       (the rehearsal in runs/r23)
+   * - S3
+     - Release 1.1's make links the copy's level folders to the released ones. Run that way for a slice, the 1.2
+       session writes ``build/pca_slice/final.odb``, which is its own ``[frozen]`` start, an input of release 1.0's
+       view stamp, and the source of the slice GDS and views that the 1.1 tops read. The stamp check covers only
+       release 1.0's 40 stamps.
+     - high
+     - Release 1.2 builds in a tree of its own, with real level folders that hold copies of the start databases,
+       and its code is in new files only. The stamp check also covers release 1.1's ECO stamps.
+     - ``make spares-stamps`` after the 1.2 runs, and ``frozen`` against an unchanged start (runs/r23)
+   * - S4
+     - The reduced slice has +2.6 ps of setup and both slices about +6.5 ps of hold. Release 1.1's route rerouted
+       every net with an M1 or M2 wire over a new cell, clock leaves included, and its mending rounds moved
+       neighbours. A few picoseconds lost on one rerouted path, or skew from a rerouted leaf, fail sign-off and
+       shift the views that the top was balanced against.
+     - high
+     - A spare site is used only if no signal wire on M1 or M2 crosses it, no clock net runs over it and no net over
+       it has less than 15 ps of slack. A mending round routes no clock net and no net under 15 ps again. Every
+       endpoint's slack is compared with the start.
+     - the endpoint slack comparison at each level (``make spares-slack``) and timing in each 1.2 sign-off
+       (runs/r23)

@@ -25,7 +25,7 @@ SPARES_OUTLINE_kernite_pca := base
 SPARES_OUTLINE_pca_slice_reduced := reduced
 SPARES_OUTLINE_kernite_pca_reduced := reduced
 
-.PHONY: spares spares-copy spares-rehearsal spares-signoff spares-release spares-checks spares-report spares-views \
+.PHONY: spares spares-copy spares-rehearsal spares-tops spares-signoff spares-release spares-checks spares-report spares-views \
 	spares-slack spares-stamps spares-handoff $(addprefix spares-,$(SPARES_LEVELS)) \
 	$(addprefix spares-signoff-,$(SPARES_LEVELS))
 
@@ -102,11 +102,10 @@ spares-signoff-$(1): spares-$(1) $(SPARES_VIEWS_$(1))
 endef
 $(foreach level,$(SPARES_LEVELS),$(eval $(call spares_signoff_rule,$(level))))
 
-# A top's sign-off reads its slice's run, so each slice is judged first.
-spares-signoff-kernite_pca: spares-signoff-pca_slice
-spares-signoff-kernite_pca_reduced: spares-signoff-pca_slice_reduced
-
-spares-signoff: $(addprefix spares-signoff-,$(SPARES_LEVELS))
+# A top's sign-off reads its slice's run, so the slices are judged first.
+spares-signoff:
+	@$(MAKE) --no-print-directory -j 2 $(addprefix spares-signoff-,$(SPARES_SLICES))
+	@$(MAKE) --no-print-directory -j 2 $(addprefix spares-signoff-,$(SPARES_TOPS))
 
 # The release bars on all four, after runs with --record
 spares-release:
@@ -173,7 +172,7 @@ spares-slack:
 						|| { tail -5 $(SPARES_DIR)/slack/$$level-$$corner-$$mode-$$side.log; status=1; }; \
 				done; \
 				python3 spares/compare_slack.py $(SPARES_DIR)/slack/$$level-$$corner-$$mode-start.tsv \
-					$(SPARES_DIR)/slack/$$level-$$corner-$$mode-new.tsv --level $$level --corner $$corner --mode $$mode \
+					$(SPARES_DIR)/slack/$$level-$$corner-$$mode-new.tsv \
 					> $(SPARES_DIR)/slack/$$level-$$corner-$$mode.txt 2>&1 || status=1; \
 				grep "^endpoint_slack:" $(SPARES_DIR)/slack/$$level-$$corner-$$mode.txt || tail -3 $(SPARES_DIR)/slack/$$level-$$corner-$$mode.txt; \
 			done; \
@@ -181,10 +180,28 @@ spares-slack:
 	done; \
 	exit $$status
 
-# SLICE VIEWS AGAINST RELEASE 1.0
+# HAND-OFF VIEWS
+# The tops' LEF and Liberty views, each in a session of its own on the 1.2
+# slices' views, then every level's views against the release that it starts
+# from: the slices against release 1.0's, the tops against release 1.1's.
 spares-handoff: spares-views $(foreach level,$(SPARES_LEVELS),$(SPARES_DIR)/build/$(level)/final.gds)
-	@python3 spares/compare_views.py --old build/pca_slice/views --new $(SPARES_DIR)/build/pca_slice/views
-	@python3 spares/compare_views.py --old build/pca_slice_reduced/views --new $(SPARES_DIR)/build/pca_slice_reduced/views
+	@for level in $(SPARES_TOPS); do \
+		mkdir -p $(SPARES_DIR)/build/$$level/views; \
+		for view in lef slow fast typical; do \
+			( cd $(SPARES_DIR) && LEVEL=$$level VIEW=$$view $(SPARES_OPENROAD) flow/lib/views.tcl \
+				> build/$$level/views_$$view.log 2>&1 ) \
+				|| { tail -20 $(SPARES_DIR)/build/$$level/views_$$view.log; exit 1; }; \
+		done; \
+	done
+	@status=0; \
+	for level in $(SPARES_LEVELS); do \
+		case $$level in pca_slice*) name=pca_slice; from=build/$$level/views;; \
+			*) name=kernite_pca; from=build/eco/build/$$level/views;; esac; \
+		echo "views of $$level"; \
+		python3 spares/compare_views.py --name $$name --old $$from --new $(SPARES_DIR)/build/$$level/views \
+			|| status=1; \
+	done; \
+	exit $$status
 
 # RELEASES 1.0 AND 1.1 UNCHANGED
 spares-stamps:
@@ -211,15 +228,20 @@ spares-rehearsal: $(SPARES_DIR)/build/pca_slice/final.gds
 
 # THE WHOLE RELEASE
 # The start databases where they are missing, the spares of both slices side
-# by side, then both tops one after the other (each top's check sessions are
-# its largest), the four sign-offs, the checks, reports and stamps.
+# by side and their views, then both tops one after the other (a top's check
+# sessions are its largest) beside the slices' sign-off, the tops' sign-off,
+# and the checks, reports and stamps.
+spares-tops:
+	@$(MAKE) --no-print-directory spares-kernite_pca
+	@$(MAKE) --no-print-directory spares-kernite_pca_reduced
+
 spares:
 	@$(MAKE) --no-print-directory $(foreach level,$(SPARES_SLICES),build/$(level)/final.odb build/$(level)/final.spef) \
 		eco-kernite_pca eco-kernite_pca_reduced
 	@$(MAKE) --no-print-directory -j 2 spares-pca_slice spares-pca_slice_reduced
 	@$(MAKE) --no-print-directory -j 2 spares-views
-	@$(MAKE) --no-print-directory spares-kernite_pca spares-kernite_pca_reduced
-	@$(MAKE) --no-print-directory -j 2 spares-signoff SIGNOFF_JOBS=6; \
+	@$(MAKE) --no-print-directory -j 3 spares-tops $(addprefix spares-signoff-,$(SPARES_SLICES)) SIGNOFF_JOBS=4
+	@$(MAKE) --no-print-directory -j 2 $(addprefix spares-signoff-,$(SPARES_TOPS)) SIGNOFF_JOBS=6; \
 	status=0; \
 	for level in $(SPARES_LEVELS); do \
 		tail -1 build/signoff_$${level}_spares.log | grep -q "^SIGNOFF PASS" \
