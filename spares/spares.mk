@@ -60,7 +60,9 @@ $(SPARES_DIR)/build/$(1)/spares.stamp: $(SPARES_DIR)/build/$(1)/start.odb spares
 		flow/$(call base_level,$(1))/clock.tcl $(SPARES_VIEWS_$(1)) FORCE
 	$$(update_stamp)
 
-$(SPARES_DIR)/build/$(1)/final.odb: $(SPARES_DIR)/build/$(1)/spares.stamp $(SPARES_DIR)/copied
+# The tree is order-only: it is copied again whenever the checkout changes,
+# and the stamp holds the content that the sessions read.
+$(SPARES_DIR)/build/$(1)/final.odb: $(SPARES_DIR)/build/$(1)/spares.stamp | $(SPARES_DIR)/copied
 	@echo "spares $(1)"
 	@SPARES_THREADS=$(SPARES_THREADS) SPARES_MEND_ROUNDS="$(SPARES_MEND_ROUNDS)" spares/sessions.sh $(SPARES_DIR) $(1) place
 
