@@ -230,7 +230,7 @@ spares-rehearsal: $(SPARES_DIR)/build/pca_slice/final.gds
 
 # THE WHOLE RELEASE
 # The start databases where they are missing, the spares of both slices side
-# by side and their views, then both tops one after the other (a top's check
+# by side with their GDS and views, then both tops one after the other (a top's check
 # sessions are its largest) beside the slices' sign-off, the tops' sign-off,
 # and the checks, reports and stamps.
 spares-tops:
@@ -240,7 +240,7 @@ spares-tops:
 spares:
 	@$(MAKE) --no-print-directory $(foreach level,$(SPARES_SLICES),build/$(level)/final.odb build/$(level)/final.spef) \
 		eco-kernite_pca eco-kernite_pca_reduced
-	@$(MAKE) --no-print-directory -j 2 spares-pca_slice spares-pca_slice_reduced
+	@$(MAKE) --no-print-directory -j 2 $(foreach slice,$(SPARES_SLICES),$(SPARES_DIR)/build/$(slice)/final.gds)
 	@$(MAKE) --no-print-directory -j 2 spares-views
 	@$(MAKE) --no-print-directory -j 3 spares-tops $(addprefix spares-signoff-,$(SPARES_SLICES)) SIGNOFF_JOBS=4
 	@$(MAKE) --no-print-directory -j 2 $(addprefix spares-signoff-,$(SPARES_TOPS)) SIGNOFF_JOBS=6; \
