@@ -609,7 +609,7 @@ proc release_all {} {
   set ::held {}
 }
 
-# The nets of each router marker, as net objects
+# The nets of each router marker, as net objects, and whether it names a spare
 proc marker_nets {file} {
   set handle [open $file]
   set text [read $handle]
@@ -633,7 +633,7 @@ proc marker_nets {file} {
         lappend marker $net
       }
     }
-    lappend markers $marker
+    lappend markers [list $marker [regexp {inst:spare_} $sources]]
   }
   return $markers
 }
@@ -659,7 +659,7 @@ proc route_nets {to_route} {
     set markers [detailed_route_num_drvs]
     set nets {}
     foreach marker [marker_nets $out/spares_drc.rpt] {
-      foreach net $marker {
+      foreach net [lindex $marker 0] {
         if {$net in $to_route && $net ni $nets} {
           lappend nets $net
         }
@@ -745,27 +745,30 @@ if {$step eq "check"} {
   set single 0
   set total 0
   set index 0
-  set to_route [nets_to_route]
-  foreach box [route_boxes $to_route [dbu 1.0]] {
+  set routed_nets [lmap name $rerouted {[block] findNet $name}]
+  foreach box [route_boxes $routed_nets [dbu 1.0]] {
     set category spares_check_${round}_$index
     drt::check_drc -box $box -output_file $out/$category.rpt -marker_name $category
     incr total [[[block] findMarkerCategory $category] getMarkerCount]
     foreach marker [marker_nets $out/$category.rpt] {
+      lassign $marker nets on_spare
       set own {}
-      foreach net $marker {
-        if {$net in $to_route} {
+      foreach net $nets {
+        if {$net in $routed_nets} {
           lappend own $net
         }
       }
-      if {[llength $own] == 0} {
+      if {[llength $own] == 0 && !$on_spare} {
         continue
       }
-      if {[llength $marker] < 2} {
+      if {[llength $nets] < 2 && !$on_spare} {
         incr single
         continue
       }
-      foreach net $marker {
-        if {$net in $own} {
+      # A wire that meets a spare cell's own shapes (an end-of-line keep-out on
+      # M2 in r23's base slice) is routed again, whichever net it is.
+      foreach net $nets {
+        if {$net in $own || ($on_spare && ![is_clock_net $net] && [net_slack $net] >= $slack_floor_ps)} {
           if {$net ni $route} {
             lappend route $net
           }
@@ -780,7 +783,7 @@ if {$step eq "check"} {
     }
     incr index
   }
-  puts "mend: $total markers in $index cluster areas after round $round: $single on one routed net alone, left; [llength $route] routed nets, [llength $keep] neighbours to route with them, [llength $refused] neighbours held (clock or under the slack floor)"
+  puts "mend: $total markers in $index areas after round $round: $single on one routed net alone, left; [llength $route] nets to route again, [llength $keep] neighbours to route with them, [llength $refused] neighbours held (clock or under the slack floor)"
   foreach net $refused {
     puts "mend: [$net getName] held: [expr {[is_clock_net $net] ? "clock net" : "slack [format %.1f [net_slack $net]] ps"}]"
   }
@@ -806,7 +809,7 @@ if {$step eq "check"} {
 if {$step eq "mend"} {
   set nets [lmap name [read_names spares_mend_nets.txt] {[block] findNet $name}]
   set routed [dict create]
-  foreach name [concat $rerouted [read_names spares_mend_neighbours.txt]] {
+  foreach name [concat $rerouted [read_names spares_mend_neighbours.txt] [read_names spares_mend_nets.txt]] {
     dict set routed $name 1
   }
   set neighbours [lmap name [read_names spares_mend_neighbours.txt] {[block] findNet $name}]
@@ -818,6 +821,10 @@ if {$step eq "mend"} {
   puts "mend: [llength $nets] nets to route, [llength $neighbours] neighbours routed with them, [llength $::held] held"
   foreach net $nets {
     odb::dbWire_destroy [$net getWire]
+    if {[$net getName] ni $rerouted} {
+      lappend rerouted [$net getName]
+      puts "mend: neighbour [$net getName] routed again"
+    }
   }
   set markers [route_nets $nets]
   release_all
