@@ -11,7 +11,7 @@ SPARES_TOPS := kernite_pca kernite_pca_reduced
 SPARES_FILES := $(sort $(wildcard spares/*.tcl spares/*.py spares/*.sh))
 # Pinned so that two levels run side by side and every route repeats exactly
 SPARES_THREADS := 7
-SPARES_MEND_ROUNDS := 0 1 2 3 4
+SPARES_MEND_ROUNDS := 0 1 2 3 4 5 6 7 8
 SPARES_OPENROAD := openroad -no_init -threads $(SPARES_THREADS) -exit
 
 SPARES_START_pca_slice := build/pca_slice/final
