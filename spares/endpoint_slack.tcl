@@ -124,13 +124,16 @@ read_level_sdc [need constraints/$design/$mode.sdc]
 read_spef $spef
 
 # ANNOTATION
-# Unused memory outputs and input ports drive nets without loads, which the
-# SPEF leaves out. Any other driver without parasitics means that the SPEF
+# Unused memory outputs and input ports drive nets without loads, and spare
+# cells' outputs are open; the SPEF leaves both out. Any other driver without parasitics means that the SPEF
 # belongs to another netlist.
 proc load_count {name} {
   set pin [get_pins -quiet $name]
   if {$pin ne ""} {
     set net [get_nets -quiet -of_objects $pin]
+    if {$net in {"" NULL}} {
+      return 0
+    }
   } else {
     set net [get_nets -quiet $name]
   }
