@@ -59,6 +59,36 @@ kernite_pca_reduced_eco,setup_slack_ns,0.013755
 kernite_pca_reduced_eco,synth_cells,19924
 kernite_pca_reduced_eco,timed_endpoints,22425
 kernite_pca_reduced_eco,wire_length_um,447706
+kernite_pca_reduced_spares,bench_prune_stall_symbol_cycles,256
+kernite_pca_reduced_spares,bench_symbol_cycles,256
+kernite_pca_reduced_spares,cell_area_um2,4243.25
+kernite_pca_reduced_spares,core_area_um2,108981
+kernite_pca_reduced_spares,die_area_um2,112955
+kernite_pca_reduced_spares,excepted_endpoints,218
+kernite_pca_reduced_spares,exceptions,14
+kernite_pca_reduced_spares,hold_slack_ns,0.005972
+kernite_pca_reduced_spares,max_delays_ns,1.96025
+kernite_pca_reduced_spares,period_ns,0.943
+kernite_pca_reduced_spares,power_mw,183.969
+kernite_pca_reduced_spares,setup_slack_ns,0.013592
+kernite_pca_reduced_spares,synth_cells,19924
+kernite_pca_reduced_spares,timed_endpoints,22425
+kernite_pca_reduced_spares,wire_length_um,448102
+kernite_pca_spares,bench_prune_stall_symbol_cycles,256
+kernite_pca_spares,bench_symbol_cycles,256
+kernite_pca_spares,cell_area_um2,4198.27
+kernite_pca_spares,core_area_um2,111248
+kernite_pca_spares,die_area_um2,115260
+kernite_pca_spares,excepted_endpoints,218
+kernite_pca_spares,exceptions,14
+kernite_pca_spares,hold_slack_ns,0.006292
+kernite_pca_spares,max_delays_ns,1.96025
+kernite_pca_spares,period_ns,0.943
+kernite_pca_spares,power_mw,183.215
+kernite_pca_spares,setup_slack_ns,0.054807
+kernite_pca_spares,synth_cells,19924
+kernite_pca_spares,timed_endpoints,22425
+kernite_pca_spares,wire_length_um,424072
 pca_slice,bench_prune_stall_symbol_cycles,256
 pca_slice,bench_symbol_cycles,256
 pca_slice,cell_area_um2,4392.53
@@ -87,3 +117,45 @@ pca_slice_reduced,setup_slack_ns,0.002566
 pca_slice_reduced,synth_cells,25403
 pca_slice_reduced,timed_endpoints,23350
 pca_slice_reduced,wire_length_um,149902
+pca_slice_reduced_spares,bench_prune_stall_symbol_cycles,256
+pca_slice_reduced_spares,bench_symbol_cycles,256
+pca_slice_reduced_spares,cell_area_um2,4488.79
+pca_slice_reduced_spares,core_area_um2,16534.2
+pca_slice_reduced_spares,die_area_um2,17520.8
+pca_slice_reduced_spares,excepted_endpoints,42
+pca_slice_reduced_spares,exceptions,6
+pca_slice_reduced_spares,hold_slack_ns,0.006976
+pca_slice_reduced_spares,period_ns,0.943
+pca_slice_reduced_spares,power_mw,39.1745
+pca_slice_reduced_spares,setup_slack_ns,0.002566
+pca_slice_reduced_spares,synth_cells,25403
+pca_slice_reduced_spares,timed_endpoints,23350
+pca_slice_reduced_spares,wire_length_um,150307
+pca_slice_rehearsal,bench_prune_stall_symbol_cycles,256
+pca_slice_rehearsal,bench_symbol_cycles,256
+pca_slice_rehearsal,cell_area_um2,4433.94
+pca_slice_rehearsal,core_area_um2,17047.8
+pca_slice_rehearsal,die_area_um2,18046.8
+pca_slice_rehearsal,excepted_endpoints,42
+pca_slice_rehearsal,exceptions,6
+pca_slice_rehearsal,hold_slack_ns,0.006424
+pca_slice_rehearsal,period_ns,0.943
+pca_slice_rehearsal,power_mw,39.0803
+pca_slice_rehearsal,setup_slack_ns,0.011046
+pca_slice_rehearsal,synth_cells,25403
+pca_slice_rehearsal,timed_endpoints,23350
+pca_slice_rehearsal,wire_length_um,141589
+pca_slice_spares,bench_prune_stall_symbol_cycles,256
+pca_slice_spares,bench_symbol_cycles,256
+pca_slice_spares,cell_area_um2,4433.94
+pca_slice_spares,core_area_um2,17047.8
+pca_slice_spares,die_area_um2,18046.8
+pca_slice_spares,excepted_endpoints,42
+pca_slice_spares,exceptions,6
+pca_slice_spares,hold_slack_ns,0.006424
+pca_slice_spares,period_ns,0.943
+pca_slice_spares,power_mw,39.0803
+pca_slice_spares,setup_slack_ns,0.011046
+pca_slice_spares,synth_cells,25403
+pca_slice_spares,timed_endpoints,23350
+pca_slice_spares,wire_length_um,141588
