@@ -184,9 +184,10 @@ report-clock-insertion:
 	done
 
 # The core clock period is cut from 943 ps to 700 ps in a copy of the
-# functional SDC. With sign-off parasitics, a copy of the slice SPEF also
-# loses the net of its scan_in[19] port, which leaves that slice pin without
-# stitched parasitics in every instance.
+# functional SDC. A shift session reads the SEQ views unedited, so that the
+# registers behind the clock gates lose their clock. With sign-off parasitics,
+# a copy of the slice SPEF also loses the net of its scan_in[19] port, which
+# leaves that slice pin without stitched parasitics in every instance.
 check-flat-timing-broken: flat-netlists
 	@mkdir -p $(CHECK_DIR)/flat_broken
 	@sed 's/-period 943 /-period 700 /' constraints/kernite_pca/func.sdc > $(CHECK_DIR)/flat_broken/func.sdc
@@ -195,6 +196,9 @@ check-flat-timing-broken: flat-netlists
 	$(call expect_rejection,$(call FLAT_TIMING,slow,func,$(CHECK_DIR)/flat_broken/func.sdc,\
 		$(CHECK_DIR)/flat_broken/slow-func.rpt,SS),$(CHECK_DIR)/flat_broken/slow-func.log,\
 		^FAIL +slow func setup,check-flat-timing-broken,a core clock period of 700 ps)
+	$(call expect_rejection,SEQ_UNEDITED=1 $(call FLAT_TIMING,slow,shift,constraints/kernite_pca/shift.sdc,\
+		$(CHECK_DIR)/flat_broken/slow-shift.rpt,SS),$(CHECK_DIR)/flat_broken/slow-shift.log,\
+		^FAIL +slow shift register clocks,check-flat-timing-broken,the SEQ views read unedited in shift mode)
 ifeq ($(FLAT_PARASITICS),spef)
 	@awk '/^\*D_NET / { block = $$0; inside = 1; port = 0; next } \
 		inside { block = block "\n" $$0; if ($$0 ~ /^\*P scan_in\[19\] /) port = 1; \

@@ -21,9 +21,40 @@ proc need {path} {
 # LIBRARIES
 # One corner a session. The fakeram views are typical only and stand in at both
 # corners; the SDC derates them.
+# The kit's clock gates give one falling GCLK arc the condition ENA + !ENA * SE.
+# When SE is held at 1, as in shift mode, that condition always holds and
+# OpenSTA disables the gate's default arc, so no rising edge reaches the
+# registers behind the gate. The SEQ views are therefore read from copies
+# without that condition, as sign-off's timer reads them. SEQ_UNEDITED=1 reads
+# them as they are, for the broken-copy check.
+proc read_gate_liberty {lib} {
+  set handle [open $lib]
+  set text [read $handle]
+  close $handle
+  set count [regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
+  if {$count == 0} {
+    fail "$lib has no clock gate arc with the shift condition"
+  }
+  puts "note  $count clock gate arcs read without the shift condition from [file tail $lib]"
+  set copy [file rootname $::report].[file tail $lib]
+  set handle [open $copy w]
+  puts -nonewline $handle $text
+  close $handle
+  read_liberty $copy
+  file delete $copy
+}
+
+set unedited [expr {[info exists ::env(SEQ_UNEDITED)] && $::env(SEQ_UNEDITED) eq "1"}]
 suppress_msg 1212
 foreach lib [kit_libs $corner {L SL}] {
-  read_liberty [need $lib]
+  if {$unedited || ![string match *_SEQ_* [file tail $lib]]} {
+    read_liberty [need $lib]
+  } else {
+    read_gate_liberty [need $lib]
+  }
+}
+if {$unedited} {
+  puts "note  SEQ views read unedited"
 }
 foreach macro {fakeram_256x64 fakeram7_256x32} {
   read_liberty [need [kit_macro_lib $macro]]
@@ -228,6 +259,35 @@ if {$with_parasitics} {
   }
 }
 
+# REGISTER CLOCKS
+# Every clock pin of a flop or memory must see both edges of a clock, or its
+# paths drop out of the timing without a failing slack. A pin held at a
+# constant, such as the tied clock of a spare flop, has no clock to lose.
+set clocked 0
+set constant 0
+set unclocked {}
+foreach pin [all_registers -clock_pins] {
+  if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+    incr constant
+  } elseif {[finite_arrival [get_property $pin arrival_max_rise]] \
+      && [finite_arrival [get_property $pin arrival_max_fall]]} {
+    incr clocked
+  } else {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+set line [format "%s %s register clocks: %d of %d clock pins clocked, %d without a clock, %d held constant" \
+  $corner $mode $clocked [expr {$clocked + [llength $unclocked] + $constant}] [llength $unclocked] $constant]
+if {$clocked == 0 || [llength $unclocked] > 0} {
+  puts "FAIL  $line"
+  foreach name [lrange [lsort $unclocked] 0 9] {
+    puts "      no clock at $name"
+  }
+  incr failures
+} else {
+  puts "ok    $line"
+}
+
 # CHECKS
 report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $report
 report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
@@ -245,6 +305,25 @@ foreach {check side} {setup max hold min} {
     puts "ok    $line"
   }
 }
+
+# UNTIMED ENDPOINTS
+# For the record. Memory read bits and slice cells whose outputs have no load
+# are never timed, nor is the hold of the reset ports. The functional SDC drops
+# the setup of the scan ports, and in shift mode test_mode blocks the reset
+# synchronizer outputs.
+set untimed [dict create max 0 min 0]
+foreach pin [sta::endpoints] {
+  foreach side {max min} {
+    set slack [get_property $pin slack_$side]
+    if {$slack eq "INF"} {
+      dict incr untimed $side
+    } elseif {![string is double -strict $slack]} {
+      fail "slack '$slack' at [get_full_name $pin]"
+    }
+  }
+}
+puts [format "note  %s %s untimed endpoints: %d in setup, %d in hold, of %d" \
+  $corner $mode [dict get $untimed max] [dict get $untimed min] [sta::endpoint_count]]
 
 if {$failures > 0} {
   puts "flat_timing: $failures checks failed in $mode at the $corner corner"
