@@ -250,3 +250,42 @@ The slice's files stay at ``build/pca_sliceOUTLINE`` as release 1.0 builds them.
 Release 1.0's top ran the setup repair of its own ECO file (``flow/kernite_pca/eco.tcl``), and the slice the one in
 ``flow/lib/eco_setup.tcl``. The two repeat each other, but both stay, because each is an input of a release 1.0
 stage.
+
+Release 1.2
+-----------
+
+Release 1.2 adds clusters of spare cells at every level of both outlines (doc/specification.rst, Releases) and
+changes no function. No pin, macro or placed cell of the start moved. The files are those of release 1.1 under
+``build/spares/build``, built by ``make spares``, with the views written by ``make spares-handoff``:
+
+================================================================ ===========================================
+File                                                             View
+================================================================ ===========================================
+``build/spares/build/LEVELOUTLINE/final.gds``                    GDS
+``build/spares/build/LEVELOUTLINE/views/LEVEL.lef``              LEF
+``build/spares/build/LEVELOUTLINE/views/LEVEL_slow.lib``         Liberty, SS (``_fast`` FF, ``_typical`` TT)
+``build/spares/build/LEVELOUTLINE/final.v``                      final netlist
+``build/spares/build/LEVELOUTLINE/final.spef``                   SPEF of every corner
+``build/spares/build/LEVELOUTLINE/spares.csv``                   spare list: name, master, place, cluster
+``constraints/LEVEL/func.sdc``, ``shift.sdc``                    SDC of each mode, as in release 1.0
+================================================================ ===========================================
+
+Using a spare
+~~~~~~~~~~~~~
+
+A metal-only change keeps every cell, fill included, where release 1.2 put it, and changes only wires and vias.
+The spare list gives each spare's name, master and place. The steps:
+
+* Choose spares of the cluster nearest the change (``spare_reach.csv`` beside the list gives each register's
+  distance to the nearest spare of each kind).
+* Move each input that the change uses from the tie net to its functional net, and connect the outputs. An unused
+  input stays on the tie net, and the tie cell stays. The database refuses a new connection on a dont_touch cell or
+  net, so the edit lifts dont_touch and sets it again.
+* A spare flop takes its clock from a leaf net of the clock tree next to it, in metal. It is in no scan chain, so its
+  SE stays tied low unless the change stitches it into a chain, and the scan shift check then covers it. A spare
+  clock gate takes CLK from a leaf net and SE from the gates' test enable net. That change's own sign-off judges the
+  skew and hold of the new sinks.
+* Route only the changed nets and the tie net, with every other net held (``spares/spares.tcl``, steps route, check
+  and mend, with the nets listed in ``spares_route_nets.txt``; ``spares/rehearsal.tcl`` is an example edit).
+* Sign off with a copy of ``spares/pca_slice_rehearsal.toml``, whose ``[frozen]`` table starts from the 1.2
+  database and keeps ``base_layers``, logic, pins, pin order and outline.

@@ -614,3 +614,48 @@ both registers unchanged, and clamped packets inside a window that take effect a
 ``config``, ``malformed`` and ``pruning`` fail on release 1.0's netlists and pass on release 1.1's. The bench cannot
 tell a clamped K from one held above ``HYPS``, since both keep the whole set. The clamp is shown by the equivalence
 check against RTL that clamps.
+
+Release 1.2 adds spare cells to every level of both outlines, so that a fix after masks can be made in metal alone
+and signed off with ``[frozen] keep = ["base_layers"]``. It changes no function and moves no cell. The slices start
+from release 1.0's final databases, which release 1.1 did not change, and the tops from release 1.1's ECO databases.
+Each 1.2 top reads the 1.2 slice of its own outline, whose LEF, Liberty and GDS are written again from it.
+
+A cluster holds 14 cells, all LVT, in drives that the flow already places:
+
+============================= ===== ===================================================
+Cell                          Count Use
+============================= ===== ===================================================
+``INVx2_ASAP7_75t_L``         2     inverter
+``BUFx4_ASAP7_75t_L``         1     buffer, also for a repeater on a long net
+``NAND2x1_ASAP7_75t_L``       2     two-input gates
+``NOR2x1_ASAP7_75t_L``        2
+``AOI22x1_ASAP7_75t_L``       1     and-or and or-and gates
+``OAI22x1_ASAP7_75t_L``       1
+``XOR2x1_ASAP7_75t_L``        1     comparator bit
+``SDFHx1_ASAP7_75t_L``        2     the design's scan flop
+``ICGx1_ASAP7_75t_L``         1     the design's clock gate
+``TIELOx1_ASAP7_75t_L``       1     ties every input of the cluster low
+============================= ===== ===================================================
+
+Every input of a spare, the flops' clock, data, scan-in and scan-enable pins and the gate's clock and enables
+included, is on the cluster's tie net, and every output is open. The cells are named
+``spare_cNN_<kind><n>`` and the tie net ``spare_cNN_tie``, and both carry dont_touch, so that later runs keep them
+and a metal-only change finds them by name. A slice holds 20 clusters on a grid of 4 columns by 5 rows over its
+core, and a top 28 along its spine, in 14 columns from the west bus-stage column to the east one and 2 rows: 1.0% of a slice's cells and
+1.5% of a top's. The grid aims to put every register within 30 um (Manhattan) of a cluster.
+
+A cluster takes only sites that the fill holds, and every placed cell stays where it is. A site qualifies only if no
+signal wire on M1 or M2 crosses the spare's footprint, no clock wire runs over it on any layer and no net over it has
+less than 15 ps of setup or hold slack. No cluster goes into the northern strip or its 2 um margin, or within 5 um of
+a bank's pin edge, where the bank inputs' hold buffers and pin access need the sites. Each cell takes the qualifying
+site nearest its cluster's grid point, and the fill under it is removed. Where the rules leave a register beyond
+30 um of every cluster, the spare report lists it.
+
+Only the tie nets are routed, with every other signal net held as in release 1.1. The router's checker then reads
+each cluster's area with every net released, and a mending round routes a tie net of a two-net marker again, with
+its neighbour routed too only if that neighbour is neither a clock net nor on a path under 15 ps of slack. Each level
+has its own sign-off configuration (``signoff/LEVEL_spares.toml``) with the same limits, a ``[frozen]`` table that
+keeps pins, pin order, outline, clock tree, placement and logic against the start database, and goals of twice the
+planned cells added and nets routed again. The frozen check counts each spare flop and clock gate against the clock
+tree and each flop against logic, so ``spare_*`` is its only exception. Release 1.2 builds in ``build/spares``, a
+tree of its own, so that no file of releases 1.0 and 1.1 is written.

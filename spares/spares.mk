@@ -26,7 +26,7 @@ SPARES_OUTLINE_pca_slice_reduced := reduced
 SPARES_OUTLINE_kernite_pca_reduced := reduced
 
 .PHONY: spares spares-copy spares-rehearsal spares-tops spares-signoff spares-release spares-checks spares-report spares-views \
-	spares-slack spares-stamps spares-handoff $(addprefix spares-,$(SPARES_LEVELS)) \
+	spares-slack spares-power spares-stamps spares-handoff $(addprefix spares-,$(SPARES_LEVELS)) \
 	$(addprefix spares-signoff-,$(SPARES_LEVELS))
 
 # TREE
@@ -182,6 +182,14 @@ spares-slack:
 	done; \
 	exit $$status
 
+# POWER AT TT AGAINST THE START
+spares-power:
+	@python3 spares/compare_power.py \
+		pca_slice=build/signoff/pca_slice/report.json,build/signoff/pca_slice_spares/report.json \
+		pca_slice_reduced=build/signoff/pca_slice_reduced/report.json,build/signoff/pca_slice_reduced_spares/report.json \
+		kernite_pca=build/signoff/kernite_pca_eco/report.json,build/signoff/kernite_pca_spares/report.json \
+		kernite_pca_reduced=build/signoff/kernite_pca_reduced_eco/report.json,build/signoff/kernite_pca_reduced_spares/report.json
+
 # HAND-OFF VIEWS
 # The tops' LEF and Liberty views, each in a session of its own on the 1.2
 # slices' views, then every level's views against the release that it starts
@@ -252,6 +260,13 @@ spares:
 	$(MAKE) --no-print-directory spares-checks || status=1; \
 	$(MAKE) --no-print-directory spares-report || status=1; \
 	$(MAKE) --no-print-directory spares-slack || status=1; \
+	$(MAKE) --no-print-directory spares-power || status=1; \
 	$(MAKE) --no-print-directory spares-handoff || status=1; \
 	$(MAKE) --no-print-directory spares-stamps || status=1; \
 	exit $$status
+
+# PICTURE
+# The base slice's clusters and tie wires for the run record
+runs/pca_slice_spares.png: $(SPARES_DIR)/build/pca_slice/final.odb spares/spares_picture.tcl eco/eco_picture.py
+	ODB=$< OUT=$(SPARES_DIR)/build/pca_slice/spares_boxes.txt $(SPARES_OPENROAD) spares/spares_picture.tcl > /dev/null
+	klayout -zz -r eco/eco_picture.py -rd boxes=$(SPARES_DIR)/build/pca_slice/spares_boxes.txt -rd out=$@ -rd width=600

@@ -45,6 +45,16 @@ changed (`make check-release-1.0-stamps`).
 
 ![release 1.1 ECO area of the base top: new cells red, wires that the ECO routed blue, run r22](runs/kernite_pca_eco.png)
 
+**Release 1.2** adds spare cells for metal-only changes at all four levels (spares/, runs/r23), as an ECO on the
+signed-off databases: release 1.0's slices and release 1.1's tops. A cluster is 14 LVT cells (2 INVx2, 1 BUFx4,
+2 NAND2x1, 2 NOR2x1, 1 AOI22x1, 1 OAI22x1, 1 XOR2x1, 2 SDFHx1 scan flops, 1 ICGx1 clock gate and the TIELOx1 that
+ties every input), with open outputs and dont_touch. A slice holds 20 clusters on a grid and a top 28 along its
+spine, each cell on a fill site that no M1 or M2 signal wire crosses, under no clock wire and under no net with less
+than 15 ps of slack. Only the tie nets are routed, with every other net held, and mending rounds route a tie net, or a
+neighbour that meets a spare cell, again. No placed cell moves, and no function changes. @RELEASE12_VERDICT@
+
+![release 1.2 base slice: spare cells red, tie wires blue, banks orange, run r23](runs/pca_slice_spares.png)
+
 ## Targets and results
 
 Figures come from the sign-off command unless marked "flow". Each names its run record under runs/ and the commit
@@ -97,6 +107,14 @@ Figures of the ECO tops from their sign-off runs and the project's checks (runs/
 | Scan, reset, SLVT, channels | the project's checks | pass: 105 chains, longest 266; SLVT 0.08% | pass: 105 chains, longest 266; SLVT 0.09% |
 | New cases | fail on 1.0, pass on 1.1 | `config`, `malformed`, `pruning` fail on 1.0's netlists, every run passes on 1.1's | the same netlist logic |
 | Hand-off views | LEF, Liberty at SS, TT, FF | LEF identical to 1.0's; arcs within 1.6 ps outside scan, `scan_out[3]` 2.7 ps | LEF identical; arcs within 0.9 ps outside scan, `scan_out[3]` 2.2 ps |
+
+### Release 1.2
+
+Figures of the 1.2 levels from their sign-off runs and the project's checks (runs/r23, commit @C12@). The slices are
+judged against release 1.0's slices, the tops against release 1.1's ECO tops, each top with its own outline's 1.2
+slice.
+
+@TABLE12@
 
 ## Closed and open
 
