@@ -157,7 +157,17 @@ def read_lef(path, name):
         elif keyword == "END" and words[1:] == ["LIBRARY"]:
             closed = True
             break
-        elif keyword in ("PROPERTYDEFINITIONS", "SITE", "LAYER", "VIA", "VIARULE", "NONDEFAULTRULE"):
+        elif keyword == "VIA":
+            # A top's abstract defines the vias that its pin shapes use.
+            via_name = words[1]
+            body = []
+            while True:
+                number, words = take()
+                if words[0] == "END" and words[1:] == [via_name]:
+                    break
+                body.append(" ".join(words))
+            header.setdefault("VIA " + via_name, []).append(" ; ".join(body))
+        elif keyword in ("PROPERTYDEFINITIONS", "SITE", "LAYER", "VIARULE", "NONDEFAULTRULE"):
             raise ParseError(f"{path}:{number}: {keyword} sections are not expected in a block abstract")
         else:
             header.setdefault(keyword, []).append(" ".join(words[1:]))
@@ -198,7 +208,7 @@ def compare_lef(old_path, new_path, name):
             after = " | ".join(new_items.get(key, ["(none)"]))
             if before != after:
                 print(f"  {label} {key}: {before} -> {after}")
-                if key in ("SIZE", "ORIGIN"):
+                if key in ("SIZE", "ORIGIN") or key.startswith("VIA "):
                     failures.append(f"{key} differs")
                 else:
                     notes += 1
