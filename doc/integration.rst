@@ -270,6 +270,20 @@ File                                                             View
 ``constraints/LEVEL/func.sdc``, ``shift.sdc``                    SDC of each mode, as in release 1.0
 ================================================================ ===========================================
 
+For chip integration, release 1.2 changes nothing that the block shows at its boundary (runs/r23):
+
+* the LEF abstract of every level is identical to its start's, byte for byte: the slices' to release 1.0's, the
+  tops' to release 1.1's, at both outlines;
+* every Liberty table of every level is still there and differs from its start's by at most 0.39 ps (a slice's
+  ``peak_data[22]`` at SS; 0.24 ps at a top outside the scan ports), and pin capacitances by at most 0.073 fF. Each view's cell area grew by
+  the spares' area;
+* the tops are placed and timed on their own outline's 1.2 slice views, and the frozen check reads 0 changes of pins,
+  pin order, outline, clock tree, placement and logic at every level, the spares aside.
+
+Each level's spare list (``spares.csv``) has one row a spare, 280 in a slice and 392 at a top, tie cells included,
+and ``spare_reach.csv`` gives every register's distance to the nearest spare of each kind. ``make spares-report``
+writes both and checks that every spare is still tied and untouched.
+
 Using a spare
 ~~~~~~~~~~~~~
 

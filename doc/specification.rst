@@ -653,7 +653,8 @@ site nearest its cluster's grid point, and the fill under it is removed. Where t
 
 Only the tie nets are routed, with every other signal net held as in release 1.1. The router's checker then reads
 each cluster's area with every net released, and a mending round routes a tie net of a two-net marker again, with
-its neighbour routed too only if that neighbour is neither a clock net nor on a path under 15 ps of slack. Each level
+its neighbour routed too only if that neighbour is neither a clock net nor on a path under 15 ps of slack. A marker
+between a spare cell's own shapes and a wire routes that wire again under the same conditions. Each level
 has its own sign-off configuration (``signoff/LEVEL_spares.toml``) with the same limits, a ``[frozen]`` table that
 keeps pins, pin order, outline, clock tree, placement and logic against the start database, and goals of twice the
 planned cells added and nets routed again. The frozen check counts each spare flop and clock gate against the clock

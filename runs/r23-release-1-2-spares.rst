@@ -6,9 +6,16 @@ signed-off routed databases: release 1.0's final slices and release 1.1's ECO to
 their tie nets, signed off all four levels and ran the project's checks on them, in ``build/spares``, a tree of its
 own beside the release 1.0 and 1.1 builds of r18, r21 and r22. Every session of ``spares/spares.tcl`` ran at 7
 threads (``SPARES_THREADS``), so that two levels run side by side; the release 1.0 and 1.1 stages keep their 12.
-The databases come from ``make spares SIGNOFF_FLAGS=--record`` in one call at commit dcc1ee9 (the mending change of
-475eaf7 and the round limit of dcc1ee9 are described below); that call found the release 1.0 and 1.1 databases
-built and up to date, and built every 1.2 stage.
+The databases and the sign-off record come from one call of ``make spares SIGNOFF_FLAGS=--record``, started at
+commit 475eaf7 (the round limit of dcc1ee9 was read by the make of the second top, which needed one round). That call
+found the release 1.0 and 1.1 databases built and up to date, built every 1.2 stage of the four levels, and signed off
+all four. It then failed in the project's checks, because the disk filled up (old build copies outside this project's
+build folder held most of it): ``No space left on device`` in the scan shift check of the reduced outline, the spare
+report and the endpoint comparison. Once space was freed, a second call at commit 5d93b27 ran the checks, the spare
+report, the endpoint and power comparisons and the hand-off views on the same databases, and a third at a1da1b1 ran
+the views' comparison again (the tops' LEF defines vias, which the comparison first refused) and the stamp check. The
+release runs of the two tops, started beside the checks, had stopped on the full disk too and ran again from the
+start.
 
 Plan
 ----
@@ -85,7 +92,41 @@ not routed again. From dcc1ee9 the make allows eight rounds, as release 1.1's EC
 Timing and power against the start
 ----------------------------------
 
-@TIMING@
+``make spares-slack`` timed every endpoint of each 1.2 level and of its start in both modes, setup at SS and hold
+at FF, on the sign-off runs' netlists and SPEF (``spares/endpoint_slack.tcl``, with the clock gates read as sign-off
+reads them), each top on its own slice views: release 1.0's views for the 1.1 start, the 1.2 views for the 1.2 top.
+No endpoint was lost or added, and no constraint changed:
+
+=========================== ====================== ====================== ============== =============================
+Level                       Worst change, SS       Worst change, FF       Lost > 1 ps    Endpoints under 30 ps at the
+                            (func and shift)       (func and shift)       (SS func)      start: worst change
+=========================== ====================== ====================== ============== =============================
+``pca_slice``               -3.8 ps at 209.6 ps    -0.21 ps               9              -0.41 ps (SS), -0.15 ps (FF)
+``pca_slice_reduced``       -5.6 ps at 581.3 ps    -0.08 ps               5              -0.15 ps (SS), -0.08 ps (FF)
+``kernite_pca``             -1.7 ps at 797.2 ps    -0.44 ps               3              none at SS, -0.27 ps (FF)
+``kernite_pca_reduced``     -1.3 ps at 809.0 ps    -0.40 ps               2              -0.86 ps (SS), -0.09 ps (FF)
+=========================== ====================== ====================== ============== =============================
+
+Every loss over 1 ps is at an endpoint with more than 99 ps of slack. These losses were not traced to a particular
+wire; the tie wires and the nets routed again add capacitance beside the nets that they pass. The worst slack of each
+level and mode is the start's, except the reduced top's setup, +13.8 to +13.6 ps, and its endpoints under 30 ps lost
+at most 0.86 ps (``u_pruning_unit.u_set_selector.excluded[10]_reg/D``, 29.6 to 28.7 ps). The flow's own report after
+fill read the same: slices +11.0 and +2.6 ps of setup and +6.4 and +7.0 ps of hold, tops +54.8 and +13.6 ps
+(clk_core setup) and +6.3 and +6.0 ps.
+
+``make spares-power`` read leakage and total power at TT from the sign-off runs against the start's:
+
+=========================== ======================= =======================
+Level                       Leakage (change)        Total (change)
+=========================== ======================= =======================
+``pca_slice``               0.8217 mW (+0.0004)     39.080 mW (+0.001)
+``pca_slice_reduced``       0.8200 mW (+0.0004)     39.175 mW (+0.001)
+``kernite_pca``             0.4328 mW (+0.0005)     183.215 mW (+0.004)
+``kernite_pca_reduced``     0.4333 mW (+0.0005)     183.969 mW (+0.004)
+=========================== ======================= =======================
+
+The spares' inputs are tied and their outputs open, so they draw leakage only, and the fill removed under them
+(decaps included) drew some too. A top's figures are its own cells', each slice counted in its own run.
 
 Sign-off
 --------
@@ -101,7 +142,8 @@ Sign-off
 
     SIGNOFF PASS pca_slice_spares: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS pca_slice_reduced_spares: 30 passed; not applicable: antenna, rebuilt, levels, faults
-    @RELEASE_TOPS@
+    SIGNOFF PASS kernite_pca_spares: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS kernite_pca_reduced_spares: 31 passed; not applicable: antenna, rebuilt, faults
 
 ======================== ============== ============== ================ ============ ==================================
 Figure                   ``pca_slice``  reduced slice  ``kernite_pca``  reduced top  start (1.0 slices, 1.1 tops)
@@ -130,12 +172,184 @@ mutants that survive since r03 (97, 101) survive here too.
 Project checks, reach and readiness
 -----------------------------------
 
-@CHECKS@
+``make spares-checks`` ran the released checks in the tree on the four 1.2 databases and their sign-off runs, with
+the flat timing check of 82a30cf, which times the registers behind clock gates in shift mode (see the weaknesses
+below). Every check passed:
+
+=============================== ========================================== =========================================
+Check                           Base outline                               Reduced outline
+=============================== ========================================== =========================================
+scan shift                      21 slice chains (5,572 flops) and 105 top  the same
+                                chains (27,486 flops), longest 266
+reset (four-state RTL)          every control output known after each      the same
+                                reset alone and both together
+SLVT share                      slice 0.45%, top 0.08%                     slice 0.31%, top 0.08%
+utilization and channels        slice 51.12% (band 50 to 52%); channels    slice 53.02% (at most 56%); the same
+                                8.016, 10.944 and 11.008 um                channels
+flat timing, func               setup +11.0 ps (SS); hold +22.1 ps (SS),   setup +2.6 ps (SS); hold +25.6 ps (SS),
+                                +6.3 ps (FF)                               +6.0 ps (FF)
+flat timing, shift              hold +22.1 ps (SS), +6.3 ps (FF)           hold +25.6 ps (SS), +6.0 ps (FF)
+=============================== ========================================== =========================================
+
+In both modes 27,513 register clock pins are clocked and 216 are held constant: the spare flops, whose clock is tied
+low (40 in each slice, 56 at the top).
+
+``make spares-report`` wrote each level's spare list (``spares.csv``: name, master, place, cluster) and
+``spare_reach.csv``, and checked every spare's connections. Readiness passed at all four levels: every input of a
+spare is on its own cluster's tie net, driven only by that cluster's ``TIELOx1``, every output is open, and every
+spare and tie net has dont_touch. On a copy of the base slice with ``spare_c00_buf0/A`` moved to a functional net,
+the check failed as it must::
+
+    FAIL  c00: spare_c00_buf0/A is on net _03195_, not spare_c00_tie
+
+Reach, from every register's centre to the centre of the nearest spare (um, largest and 95th percentile):
+
+=========================== ================ ================ ================ ================
+Nearest                     ``pca_slice``    reduced slice    ``kernite_pca``  reduced top
+=========================== ================ ================ ================ ================
+cluster (any spare)         26.0 / 18.5      24.4 / 18.1      33.7 / 27.0      31.8 / 24.7
+``INVx2``                   27.6 / 21.6      27.1 / 21.0      37.0 / 29.4      34.7 / 27.4
+``BUFx4``                   27.7 / 22.6      29.3 / 23.0      38.0 / 31.1      38.3 / 29.9
+``NAND2x1``                 28.2 / 22.0      26.7 / 20.8      34.5 / 28.4      34.8 / 27.5
+``NOR2x1``                  27.2 / 20.9      30.0 / 22.4      36.2 / 29.5      35.3 / 27.7
+``AOI22x1``                 29.2 / 22.3      30.6 / 22.8      37.2 / 30.5      37.0 / 30.0
+``OAI22x1``                 28.5 / 22.3      29.5 / 23.0      39.8 / 30.5      37.7 / 29.7
+``XOR2x1``                  31.7 / 23.0      31.3 / 22.0      38.5 / 30.6      37.5 / 29.7
+``SDFHx1``                  33.7 / 23.3      26.6 / 22.6      38.1 / 31.1      36.8 / 29.2
+``ICGx1``                   28.4 / 22.4      28.9 / 22.2      38.6 / 31.5      38.6 / 30.8
+registers beyond 30 um      0                0                76               25
+=========================== ================ ================ ================ ================
+
+No register of a slice is beyond 30 um of a cluster. At the tops, the grid's 40 um columns and two rows leave the
+spine's corners between grid points just over 30 um away: 76 registers on the base top and 25 on the reduced top, at
+most 33.7 um. Each cluster's centre lies within 6 um of its grid point (the median is under 1 um), and every one of
+these registers is more than 30 um from every grid point (30.7 to 36.5 um), so the grid leaves them there, not a
+refused site. A third row, or columns 30 um apart, would reach them at about twice the planned count. The registers
+beyond 30 um, base top::
+
+    u_pruning_unit.u_peak_ranker.gen_store[3].list[31]_reg         33.67 um
+    u_pruning_unit.gen_history_cell[1].gen_history[2].slots[0]_reg 33.61 um
+    u_pruning_unit.u_peak_ranker.gen_store[7].list[29]_reg         33.51 um
+    u_pruning_unit.u_peak_ranker.gen_store[3].list[29]_reg         33.35 um
+    u_pruning_unit.gen_history_cell[1].gen_history[1].slots[0]_reg 33.34 um
+    u_pruning_unit.u_peak_ranker.gen_store[3].list[26]_reg         32.81 um
+    u_pruning_unit.u_peak_ranker.gen_store[3].list[27]_reg         32.75 um
+    u_spine_stage_0/slice_tap_data[3]_reg                          32.64 um
+    u_pruning_unit.u_peak_ranker.gen_store[7].list[33]_reg         32.59 um
+    u_pruning_unit.restart_count[3]_reg                            32.53 um
+    u_pruning_unit.u_peak_ranker.gen_store[3].list[30]_reg         32.43 um
+    u_pruning_unit.u_peak_ranker.gen_store[3].list[25]_reg         32.32 um
+    u_pruning_unit.u_peak_ranker.gen_store[7].list[35]_reg         32.32 um
+    u_spine_stage_0/slice_tap_data[4]_reg                          32.32 um
+    u_result_formatter.buffer[239]_reg                             32.27 um
+    u_pruning_unit.u_peak_ranker.gen_store[7].list[31]_reg         32.27 um
+    u_pruning_unit.gen_history_cell[1].gen_history[2].slots[6]_reg 32.10 um
+    u_spine_stage_0/slice_tap_data[6]_reg                          32.05 um
+    u_pruning_unit.restart_count[1]_reg                            32.00 um
+    u_pruning_unit.u_peak_ranker.slot_rank[25]_reg                 31.94 um
+    u_result_formatter.buffer[429]_reg                             31.94 um
+    table_read_address[2]_reg                                      31.94 um
+    u_pruning_unit.u_peak_ranker.slot_rank[27]_reg                 31.89 um
+    u_spine_stage_0/slice_tap_window_first_reg                     31.89 um
+    u_pruning_unit.gen_history_cell[1].gen_history[1].slots[6]_reg 31.89 um
+    u_spine_stage_0/slice_tap_data[5]_reg                          31.67 um
+    u_pruning_unit.restart_count[2]_reg                            31.67 um
+    u_pruning_unit.u_peak_ranker.slot_rank[26]_reg                 31.62 um
+    u_pruning_unit.u_peak_ranker.gen_store[7].list[26]_reg         31.62 um
+    u_pruning_unit.u_peak_ranker.slot_rank[22]_reg                 31.51 um
+    u_result_formatter.buffer[543]_reg                             31.51 um
+    table_read_address[3]_reg                                      31.46 um
+    u_pruning_unit.gen_history_cell[1].gen_history[0].slots[4]_reg 31.46 um
+    u_result_formatter.buffer[391]_reg                             31.45 um
+    u_pruning_unit.set_credit[0]_reg                               31.40 um
+    u_pruning_unit.u_peak_ranker.gen_store[7].list[30]_reg         31.35 um
+    u_pruning_unit.u_peak_ranker.gen_store[7].list[34]_reg         31.29 um
+    u_result_formatter.buffer[353]_reg                             31.29 um
+    u_spine_stage_0/slice_tap_data[8]_reg                          31.24 um
+    u_pruning_unit.gen_history_cell[1].gen_history[0].slots[0]_reg 31.24 um
+    u_pruning_unit.u_peak_ranker.gen_store[7].list[25]_reg         31.13 um
+    u_spine_stage_0/slice_tap_data[7]_reg                          31.08 um
+    u_result_formatter.buffer[277]_reg                             31.08 um
+    u_pruning_unit.load_active[0]_reg                              31.08 um
+    table_read_address[7]_reg                                      31.02 um
+    u_pruning_unit.u_peak_ranker.gen_store[4].list[27]_reg         31.02 um
+    u_spine_stage_0/slice_tap_data[2]_reg                          30.97 um
+    u_result_formatter.buffer[467]_reg                             30.92 um
+    u_pruning_unit.gen_history_cell[1].gen_history[0].slots[3]_reg 30.86 um
+    u_pruning_unit.u_peak_ranker.gen_store[3].list[22]_reg         30.86 um
+    u_spine_stage_0/slice_tap_data[0]_reg                          30.81 um
+    u_result_formatter.buffer[581]_reg                             30.75 um
+    u_pruning_unit.u_peak_ranker.gen_store[4].list[25]_reg         30.75 um
+    u_result_formatter.buffer[125]_reg                             30.75 um
+    u_spine_stage_0/slice_tap_data[9]_reg                          30.70 um
+    u_pruning_unit.restart_count[0]_reg                            30.65 um
+    u_pruning_unit.u_peak_ranker.gen_store[3].list[34]_reg         30.65 um
+    u_result_formatter.buffer[263]_reg                             30.59 um
+    u_pruning_unit.u_peak_ranker.slot_rank[17]_reg                 30.54 um
+    u_spine_stage_0/slice_tap_first_reg                            30.48 um
+    u_spine_stage_0/slice_tap_data[1]_reg                          30.48 um
+    u_pruning_unit.u_peak_ranker.gen_store[1].list[37]_reg         30.48 um
+    table_read_address[6]_reg                                      30.43 um
+    u_pruning_unit.u_peak_ranker.gen_store[3].list[35]_reg         30.38 um
+    u_pruning_unit.u_peak_ranker.gen_store[4].list[31]_reg         30.37 um
+    u_pruning_unit.u_peak_ranker.gen_store[5].list[26]_reg         30.37 um
+    u_result_formatter.buffer[505]_reg                             30.32 um
+    u_pruning_unit.u_peak_ranker.gen_store[4].list[26]_reg         30.27 um
+    u_pruning_unit.u_peak_ranker.slot_rank[18]_reg                 30.21 um
+    u_pruning_unit.gen_history_cell[1].gen_history[1].slots[12]_reg 30.21 um
+    u_pruning_unit.set_ready[0]_reg                                30.16 um
+    u_pruning_unit.gen_history_cell[1].gen_history[0].slots[6]_reg 30.16 um
+    u_pruning_unit.u_peak_ranker.slot_rank[23]_reg                 30.11 um
+    u_result_formatter.buffer[225]_reg                             30.11 um
+    u_pruning_unit.gen_history_cell[1].gen_history[2].slots[3]_reg 30.10 um
+    u_result_formatter.buffer[301]_reg                             30.05 um
+
+Reduced top::
+
+    u_spine_stage_0/slice_tap_data[5]_reg                          31.83 um
+    u_spine_stage_0/slice_tap_data[7]_reg                          31.67 um
+    u_spine_stage_0/slice_tap_data[6]_reg                          31.62 um
+    config_candidate[0]_reg                                        31.32 um
+    u_result_formatter.buffer[286]_reg                             31.08 um
+    u_result_formatter.buffer[134]_reg                             31.08 um
+    table_write_data[46]_reg                                       30.89 um
+    table_write_address[0]_reg                                     30.81 um
+    u_spine_stage_0/slice_tap_data[8]_reg                          30.70 um
+    u_result_formatter.buffer[575]_reg                             30.59 um
+    table_write_address[3]_reg                                     30.56 um
+    u_spine_stage_0/slice_tap_data[9]_reg                          30.48 um
+    table_read_request_reg                                         30.46 um
+    table_write_address[5]_reg                                     30.46 um
+    table_write_address[6]_reg                                     30.43 um
+    u_spine_stage_0/slice_tap_data[4]_reg                          30.43 um
+    u_pruning_unit.u_peak_ranker.gen_store[1].list[9]_reg          30.32 um
+    table_write_address[2]_reg                                     30.27 um
+    u_result_formatter.buffer[271]_reg                             30.27 um
+    table_write_data[45]_reg                                       30.24 um
+    config_candidate[2]_reg                                        30.24 um
+    table_write_data[44]_reg                                       30.24 um
+    u_spine_stage_0/slice_tap_data[2]_reg                          30.11 um
+    u_pruning_unit.u_peak_ranker.gen_store[4].list[13]_reg         30.10 um
+    table_write_valid_reg                                          30.08 um
 
 Hand-off views
 --------------
 
-@VIEWS@
+``make spares-handoff`` wrote the tops' LEF and Liberty views at SS, FF and TT, each in a session of its own on the
+1.2 slices' views (the slices' own were written before the tops ran), and compared every level's views with those of
+its start (``spares/compare_views.py``: every pin shape of the abstract, every Liberty table of every arc):
+
+============================= ========================= ================================ =======================
+Level, against                LEF                       Liberty, largest difference      Outside the scan ports
+============================= ========================= ================================ =======================
+``pca_slice``, 1.0            identical, byte for byte  0.39 ps (SS, ``peak_data[22]``)  0.39 ps
+``pca_slice_reduced``, 1.0    identical, byte for byte  0.36 ps (SS, ``scan_out[18]``)   0.31 ps
+``kernite_pca``, 1.1          identical, byte for byte  0.35 ps (SS, ``scan_out[25]``)   0.20 ps
+``kernite_pca_reduced``, 1.1  identical, byte for byte  0.36 ps (SS, ``scan_out[102]``)  0.24 ps
+============================= ========================= ================================ =======================
+
+Pin capacitances moved by at most 0.073 fF. Each Liberty view's cell area grew by the spares' area (223 um2 at a top),
+which the timing does not use. No table was added or lost.
 
 Rehearsal of a metal-only change
 --------------------------------
@@ -196,8 +410,6 @@ No shape is below the LEF's spacing. On the base top one 36 nm M2 stub of the ro
 same net below the rule, so the 1.1 reroute left one of them. The rule is met on M3 to M7 at both tops. Release 1.2
 routes no clock net again: every clock net in a mending marker was held.
 
-@MAKE_ECO@
-
 Not done, and weaknesses
 ------------------------
 
@@ -224,4 +436,6 @@ Not done, and weaknesses
   does the check from 82a30cf, which also fails when any register clock pin sees no clock
   (``check-flat-timing-broken`` reads the views unedited in shift mode and must fail). With every register timed,
   the base outline's shift hold at SS is +21.9 ps, not the +30.4 ps of r16 and r18; at FF it stays +6.3 ps, and
-  func mode is unchanged. The reduced outline's shift figures do not change (+27.1 and +6.0 ps). @FLAT11@
+  func mode is unchanged. The reduced outline's shift figures do not change (+27.1 and +6.0 ps). Run again with the new check on
+  release 1.1's ECO tops (``make -C build/eco check-flat-timing``), the base top's shift hold at SS is +22.1 ps where
+  r22 read +30.9 ps, and the reduced top's stays +25.6 ps; every other figure of r22 is unchanged.

@@ -51,7 +51,12 @@ signed-off databases: release 1.0's slices and release 1.1's tops. A cluster is 
 ties every input), with open outputs and dont_touch. A slice holds 20 clusters on a grid and a top 28 along its
 spine, each cell on a fill site that no M1 or M2 signal wire crosses, under no clock wire and under no net with less
 than 15 ps of slack. Only the tie nets are routed, with every other net held, and mending rounds route a tie net, or a
-neighbour that meets a spare cell, again. No placed cell moves, and no function changes. @RELEASE12_VERDICT@
+neighbour that meets a spare cell, again. No placed cell moves, and no function changes. **Release 1.2 signs off at all four levels**: each says
+SIGNOFF PASS in its own configuration, with the frozen check clean apart from the listed spares and the goals met,
+and again with the release bars; the project's checks pass on all four databases, every spare is tied and ready, no
+endpoint lost more than 5.6 ps (none under 30 ps of slack more than 0.9 ps), the views match their starts' (LEF byte
+for byte, Liberty within 0.4 ps), and no stamp of releases 1.0 and 1.1 changed (runs/r23, commits 475eaf7 to a1da1b1). A rehearsal
+routed one net through a spare buffer in metal alone and signed it off with the base layers frozen.
 
 ![release 1.2 base slice: spare cells red, tie wires blue, banks orange, run r23](runs/pca_slice_spares.png)
 
@@ -65,7 +70,7 @@ that the run was made from.
 | Core clock, SS | 943 ps | slice +11.0 ps (r12, 53f3830), top +54.8 ps (r16, c9f0837) | slice +2.6 ps (r17, 8fa6928), top +13.8 ps (r20, 8d98278) |
 | Bus clock, SS | 1017.25 ps | top +277.4 ps, flow (r16, c9f0837) | top +256.1 ps, flow (r20, 8d98278) |
 | Hold, FF | 8 ps uncertainty | slice +6.4 ps (r12), top +6.3 ps (r16) | slice +7.0 ps (r17), top +6.0 ps (r20) |
-| Flat timing | both modes, SS and FF | func setup +11.0 ps (SS), hold +21.9 ps (SS) and +6.3 ps (FF); shift hold +30.4 ps (SS) and +6.3 ps (FF) (r16, c9f0837) | func setup +2.6 ps (SS), hold +27.1 ps (SS) and +6.0 ps (FF); shift hold +27.1 ps (SS) and +6.0 ps (FF) (r20, 8d98278) |
+| Flat timing | both modes, SS and FF | func setup +11.0 ps (SS), hold +21.9 ps (SS) and +6.3 ps (FF) (r16, c9f0837); shift hold +21.9 ps (SS) and +6.3 ps (FF) with the check of 82a30cf, which times the registers behind clock gates (r23) | func setup +2.6 ps (SS), hold +27.1 ps (SS) and +6.0 ps (FF); shift hold +27.1 ps (SS) and +6.0 ps (FF) (r20, 8d98278) |
 | Throughput | 256 cycles a symbol | 256 (`workload`), 256 at a window length of 2 (`prune_stall`), at LANES 3, 4 and 5 (r13, 2781f59) | the same netlist; the sign-off bench reads 256 and 256 (r20) |
 | Slice size | about 26,000 cells | 25,403 synthesised, 27,983 placed and routed (r12, 53f3830) | 28,692 placed and routed (r17, 8fa6928) |
 | Top size | about 20,450 cells | 20,066 synthesised, 26,280 placed and routed (r16, c9f0837) | 26,924 placed and routed (r20, 8d98278) |
@@ -97,7 +102,7 @@ Figures of the ECO tops from their sign-off runs and the project's checks (runs/
 | Release bars | `signoff run --release` | SIGNOFF PASS: 31 checks pass, the record's 17 figures equal | SIGNOFF PASS: 31 checks pass, the record's 17 figures equal |
 | Core clock, SS | 943 ps | +54.8 ps | +13.8 ps |
 | Hold, FF | 8 ps uncertainty | +6.3 ps | +6.0 ps |
-| Flat timing | both modes, SS and FF | func setup +11.0 ps, hold +22.1 ps (SS) and +6.3 ps (FF); shift hold +30.9 ps and +6.3 ps | func setup +2.6 ps, hold +25.6 ps (SS) and +6.0 ps (FF); shift hold +25.6 ps and +6.0 ps |
+| Flat timing | both modes, SS and FF | func setup +11.0 ps, hold +22.1 ps (SS) and +6.3 ps (FF); shift hold +22.1 ps and +6.3 ps (with the check of 82a30cf, r23) | func setup +2.6 ps, hold +25.6 ps (SS) and +6.0 ps (FF); shift hold +25.6 ps and +6.0 ps |
 | Frozen | pins, pin order, outline, clock tree, placement | 0 changes; 39 removed cells listed | 0 changes; 38 removed cells listed |
 | ECO size | at most twice the plan (78 cells; 131 and 127 nets) | 78 cells added, 224 nets rerouted (at most 262) | 78 cells added, 200 nets rerouted (at most 254) |
 | Routing, DRC | see the specification | 0 violations; 0 markers in the judged rules | 0 violations; 0 markers in the judged rules |
@@ -110,11 +115,28 @@ Figures of the ECO tops from their sign-off runs and the project's checks (runs/
 
 ### Release 1.2
 
-Figures of the 1.2 levels from their sign-off runs and the project's checks (runs/r23, commit @C12@). The slices are
+Figures of the 1.2 levels from their sign-off runs and the project's checks (runs/r23; the databases and `--record` runs from one `make spares` call started at 475eaf7, the checks, comparisons and views at 5d93b27 and a1da1b1). The slices are
 judged against release 1.0's slices, the tops against release 1.1's ECO tops, each top with its own outline's 1.2
 slice.
 
-@TABLE12@
+| Target | Specification | Base outline | Reduced outline |
+| --- | --- | --- | --- |
+| Sign-off, slice | SIGNOFF PASS, and with `--release` | SIGNOFF PASS: 29 checks pass; `--release` 30 | SIGNOFF PASS: 29 checks pass; `--release` 30 |
+| Sign-off, top | SIGNOFF PASS, and with `--release` | SIGNOFF PASS: 30 checks pass; `--release` 31 | SIGNOFF PASS: 30 checks pass; `--release` 31 |
+| Core clock, SS | 943 ps | slice +11.0 ps, top +54.8 ps, as the start | slice +2.6 ps as the start, top +13.6 ps (+13.8 ps in 1.1) |
+| Hold, FF | 8 ps uncertainty | slice +6.4 ps, top +6.3 ps | slice +7.0 ps, top +6.0 ps |
+| Flat timing | both modes, SS and FF | func setup +11.0 ps, hold +22.1 ps (SS) and +6.3 ps (FF); shift hold +22.1 ps and +6.3 ps | func setup +2.6 ps, hold +25.6 ps (SS) and +6.0 ps (FF); shift hold +25.6 ps and +6.0 ps |
+| Endpoint slack against the start | every endpoint, SS and FF, both modes | worst change -3.8 ps (slice, at 209.6 ps of slack), -1.7 ps (top); under 30 ps at most -0.41 ps | worst change -5.6 ps (slice, at 581.3 ps), -1.3 ps (top); under 30 ps at most -0.86 ps |
+| Frozen | pins, pin order, outline, clock tree, placement, logic | 0 changes at both levels; `spare_*` covers 60 + 40 changes (slice), 84 + 56 (top) | the same |
+| Spares | about 1% of the cells | slice 280 (20 clusters, 1.0%), top 392 (28 clusters, 1.5%) | the same |
+| ECO size | at most twice the plan | slice 280 cells, 21 nets (at most 560, 40); top 392 cells, 34 nets (784, 56) | slice 280, 21; top 392, 28 |
+| Reach | every register within 30 um of a cluster | slice 26.0 um at most; top 33.7 um, 76 registers beyond 30 um (listed in r23) | slice 24.4 um; top 31.8 um, 25 beyond |
+| Readiness | inputs on the cluster's tie, outputs open, dont_touch | pass at both levels; fails on a copy with one input moved | pass at both levels |
+| SLVT, utilization, channels, scan, reset | the project's checks | pass; slice utilization 51.12% (band 50 to 52%) | pass; slice utilization 53.02% (at most 56%) |
+| Power, TT | against the start | slice 39.080 mW, leakage +0.0004 mW; top 183.215 mW, leakage +0.0005 mW | slice 39.175 mW, leakage +0.0004 mW; top 183.969 mW, leakage +0.0005 mW |
+| Hand-off views | against the start | LEF identical at both levels; Liberty within 0.39 ps (slice), 0.35 ps (top) | LEF identical; Liberty within 0.36 ps at both levels |
+| Metal-only rehearsal | `base_layers` and logic frozen | one net through a spare BUFx4 of the base slice: SIGNOFF PASS, base layers 0 changes (not a release) | - |
+| Releases 1.0 and 1.1 | stamps unchanged | 43 stamps (40 of 1.0, 3 of 1.1), none changed | |
 
 ## Closed and open
 
@@ -124,10 +146,17 @@ project's checks on the same databases; the base outline again from an empty bui
 both levels (runs/r18); the reduced outline from the same build folder and the release bars at its levels (runs/r20,
 runs/r21); the hand-off views of both outlines. For release 1.1: the patch, the ECO on both outlines' tops with
 their plan and mending rounds, sign-off of both ECO tops with the release bars, the new cases and their failure on release 1.0, the
-project's checks on both ECO tops and their hand-off views (runs/r22).
+project's checks on both ECO tops and their hand-off views (runs/r22). For release 1.2: spares at all four levels,
+their sign-off with the release bars, the project's checks, the spare lists, reach, readiness, endpoint and power
+comparisons, the hand-off views and the metal-only rehearsal (runs/r23).
 
 Open:
 - at LANES = 5 the top exceeds its planned size and the slice's chains their length (runs/r13).
+- release 1.2: 76 registers of the base top and 25 of the reduced top lie beyond 30 um of a spare cluster (at most
+  33.7 um), and a cluster whose grid point falls on a bank is split across it (runs/r23).
+- `make eco` (release 1.1) has run only in parts, never as one call (runs/r22, runs/r23).
+- the flat timing figures in shift mode of r16 to r22 were read before the check timed the registers behind clock
+  gates; the corrected figures are in runs/r23.
 
 ## Documents
 
@@ -137,6 +166,7 @@ Open:
 - doc/design_review.rst: the review findings and the runs that cover them
 - runs/: the run table and the records of the runs that decided something
 - eco/: the release 1.1 patch, the cone planner, the ECO script and its checks
+- spares/: the release 1.2 spare insertion, its reports and comparisons, and the metal-only rehearsal
 
 ## Building and testing
 
@@ -162,6 +192,17 @@ runs the patched cases at gate level on release 1.0's netlists (where the runs w
 each ECO's area into runs/. The two ECOs run one after the other: a check session of the mending rounds reached
 28 GB. CI runs the patched bench (`signoff run signoff/kernite_pca_eco.toml --only lock,design,bench`) on the copy
 that `make eco-copy` prepares.
+
+Release 1.2 is built by `make spares`, in build/spares, a copy of release 1.1's patched checkout whose level
+folders hold copies of their start databases. It builds the start databases where they are missing, inserts the
+spares into both slices (spares/spares.tcl, sessions run by spares/sessions.sh at 7 threads), writes their views,
+then both tops on their own outline's 1.2 slice, signs off all four with signoff/LEVEL_spares.toml, and runs the
+project's checks (`spares-checks`), the spare lists, reach and readiness (`spares-report`), the endpoint and power
+comparisons with the start (`spares-slack`, `spares-power`), the hand-off views and their comparison
+(`spares-handoff`) and the stamp check of releases 1.0 and 1.1 (`spares-stamps`). `make spares-release` applies the
+release bars, and `make spares-rehearsal` makes and signs off the metal-only change of runs/r23 in build/rehearsal.
+The router's sessions of a 1.2 top peaked at 7.7 GB, and the make runs the two tops one after the other. The 1.2
+tree and its sign-off folders take about 14 GB of disk, and the release runs' folders 9 GB more.
 
 The reduced outline, which gives the northern strip to the RF front-end block, is built by `make signoff-reduced`.
 It lays out each level again as `LEVEL_reduced` (build/LEVEL_reduced, the same stage targets) from the base build's
