@@ -424,9 +424,15 @@ Not done, and weaknesses
   on every spare's surroundings being clear of such wire ends.
 * ``drc`` runs the deck on a sample of windows (42 of the base slice's 208), so it did not read every cluster; the
   routing check reads the whole die.
-* ``make eco`` (release 1.1) has still not run as one call. It would run both release 1.1 sign-offs again (about
-  40 minutes on 16 cores), which write the folders that release 1.2's endpoint and power comparisons read, beside
-  release 1.2's own runs. Its parts ran in r22 and each passed.
+* ``make eco`` (release 1.1) has still not run as one call. It was started once at the end of this run, at 91cc099,
+  and stopped within a minute, because its first step found release 1.0's base slice GDS
+  (``build/pca_slice/final.gds``) missing and streamed it again from release 1.0's unchanged DEF. The file was there
+  when r22's sign-off read it; what removed it during this run was not found. The new file holds the same layout:
+  a record-by-record comparison with a copy of release 1.0's GDS from an earlier build folder differs only in the
+  97 date records (``BGNLIB``, ``BGNSTR``). No stage stamp covers the GDS, and the stamp check still finds the 43
+  stamps of releases 1.0 and 1.1 unchanged. The rest of ``make eco`` (both release 1.1 sign-offs again, about
+  55 minutes with the release 1.0 slice's own sign-off, whose log no longer ends in its verdict) did not run. Its
+  parts ran in r22 and each passed.
 * The two control mutants that survive on release 1.0 and 1.1 (97, 101) are not rerun here: ``mutants`` passes in
   each 1.2 sign-off with the same list.
 * A probe of the project's flat timing check found that in shift mode it timed no register behind a clock gate. With

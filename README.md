@@ -154,7 +154,9 @@ Open:
 - at LANES = 5 the top exceeds its planned size and the slice's chains their length (runs/r13).
 - release 1.2: 76 registers of the base top and 25 of the reduced top lie beyond 30 um of a spare cluster (at most
   33.7 um), and a cluster whose grid point falls on a bank is split across it (runs/r23).
-- `make eco` (release 1.1) has run only in parts, never as one call (runs/r22, runs/r23).
+- `make eco` (release 1.1) has run only in parts, never as one call (runs/r22, runs/r23). Its one attempt, in r23,
+  found release 1.0's base slice GDS missing and streamed it again before it was stopped: the same layout with new
+  date records; what removed the file is not known.
 - the flat timing figures in shift mode of r16 to r22 were read before the check timed the registers behind clock
   gates; the corrected figures are in runs/r23.
 
