@@ -202,6 +202,13 @@ the check failed as it must::
 
     FAIL  c00: spare_c00_buf0/A is on net _03195_, not spare_c00_tie
 
+The other scripts of this release were each seen to fail once on a bad input when they were written, by hand and
+not through make: ``spares/compare_slack.py`` on a table with one endpoint removed, ``spares/compare_views.py`` on a
+truncated Liberty view, and ``spares/release_stamps.sh`` with a blank line added to ``eco/release_1_1.tcl`` (then
+removed). The new case of ``check-flat-timing-broken`` (the SEQ views read unedited in shift mode) was run the same
+way, by its command, and failed on the new line; ``make checks-broken`` was not run in this release.
+``spares/compare_power.py`` was not run on a bad input.
+
 Reach, from every register's centre to the centre of the nearest spare (um, largest and 95th percentile):
 
 =========================== ================ ================ ================ ================
@@ -433,8 +440,10 @@ Not done, and weaknesses
   stamps of releases 1.0 and 1.1 unchanged. The rest of ``make eco`` (both release 1.1 sign-offs again, about
   55 minutes with the release 1.0 slice's own sign-off, whose log no longer ends in its verdict) did not run. Its
   parts ran in r22 and each passed.
-* The two control mutants that survive on release 1.0 and 1.1 (97, 101) are not rerun here: ``mutants`` passes in
-  each 1.2 sign-off with the same list.
+* ``spares/spares.tcl`` repeats the hold and release procedures of release 1.1's ECO script, because
+  ``eco/release_1_1.tcl`` is an input of release 1.1's ECO stamps and stays as it is.
+* The top's two control mutants that survive on releases 1.0 and 1.1 (97, 101) survive on both 1.2 tops too;
+  ``mutants`` passes at every level.
 * A probe of the project's flat timing check found that in shift mode it timed no register behind a clock gate. With
   the kit's SEQ views read as they are, OpenSTA passes no clock through an ``ICGx1`` whose SE is held at 1, so 23,496
   register clock pins had no clock and 48,870 of 57,622 endpoints were untimed, and the check still passed, since it
