@@ -431,15 +431,16 @@ Not done, and weaknesses
   on every spare's surroundings being clear of such wire ends.
 * ``drc`` runs the deck on a sample of windows (42 of the base slice's 208), so it did not read every cluster; the
   routing check reads the whole die.
-* ``make eco`` (release 1.1) has still not run as one call. It was started once at the end of this run, at 91cc099,
-  and stopped within a minute, because its first step found release 1.0's base slice GDS
-  (``build/pca_slice/final.gds``) missing and streamed it again from release 1.0's unchanged DEF. The file was there
-  when r22's sign-off read it; what removed it during this run was not found. The new file holds the same layout:
-  a record-by-record comparison with a copy of release 1.0's GDS from an earlier build folder differs only in the
-  97 date records (``BGNLIB``, ``BGNSTR``). No stage stamp covers the GDS, and the stamp check still finds the 43
-  stamps of releases 1.0 and 1.1 unchanged. The rest of ``make eco`` (both release 1.1 sign-offs again, about
-  55 minutes with the release 1.0 slice's own sign-off, whose log no longer ends in its verdict) did not run. Its
-  parts ran in r22 and each passed.
+* ``make eco`` (release 1.1) ran as one call at the end of this run, at c7ae822, and passed: the 1.1 ECO stages were up
+  to date, both 1.1 tops said SIGNOFF PASS (31 checks each, ``kernite_pca_eco`` and ``kernite_pca_reduced_eco``),
+  release 1.0's base slice was signed off again on the way (29 checks, SIGNOFF PASS; its log no longer ended in its
+  verdict), the project's checks passed on both 1.1 tops and the 40 release 1.0 stamps were unchanged. A first
+  attempt a few minutes earlier found release 1.0's base slice GDS (``build/pca_slice/final.gds``) missing and
+  streamed it again from release 1.0's unchanged DEF; it was then stopped, and a second started beside it collided
+  with it in the sign-off folders, so both were stopped before the clean call. The GDS was there when r22's
+  sign-off read it; what removed it during this run was not found. The new file holds the same layout: a
+  record-by-record comparison with a copy of release 1.0's GDS from an earlier build folder differs only in the 97
+  date records (``BGNLIB``, ``BGNSTR``). No stage stamp covers the GDS.
 * ``spares/spares.tcl`` repeats the hold and release procedures of release 1.1's ECO script, because
   ``eco/release_1_1.tcl`` is an input of release 1.1's ECO stamps and stays as it is.
 * The top's two control mutants that survive on releases 1.0 and 1.1 (97, 101) survive on both 1.2 tops too;

@@ -41,7 +41,7 @@ outlines**: both ECO tops say SIGNOFF PASS in their own configurations, with the
 goals met, and again with the release bars (runs/r22, commit f328b30). The project's checks pass on both ECO tops,
 the new cases fail on release 1.0's netlists and pass on release 1.1's, and the hand-off views build. Release 1.0 stays buildable from
 the same checkout: `make signoff` and `make signoff-reduced` build it, and no input of a release 1.0 stage has
-changed (`make check-release-1.0-stamps`).
+changed (`make check-release-1.0-stamps`). `make eco` ran as one call in r23 and passed.
 
 ![release 1.1 ECO area of the base top: new cells red, wires that the ECO routed blue, run r22](runs/kernite_pca_eco.png)
 
@@ -154,9 +154,8 @@ Open:
 - at LANES = 5 the top exceeds its planned size and the slice's chains their length (runs/r13).
 - release 1.2: 76 registers of the base top and 25 of the reduced top lie beyond 30 um of a spare cluster (at most
   33.7 um), and a cluster whose grid point falls on a bank is split across it (runs/r23).
-- `make eco` (release 1.1) has run only in parts, never as one call (runs/r22, runs/r23). Its one attempt, in r23,
-  found release 1.0's base slice GDS missing and streamed it again before it was stopped: the same layout with new
-  date records; what removed the file is not known.
+- release 1.0's base slice GDS was found missing in r23 and streamed again by `make eco`: the same layout with new
+  date records; what removed the file is not known (runs/r23).
 - the flat timing figures in shift mode of r16 to r22 were read before the check timed the registers behind clock
   gates; the corrected figures are in runs/r23.
 
