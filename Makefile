@@ -340,6 +340,7 @@ signoff-reduced:
 include scripts/checks.mk
 include eco/eco.mk
 -include spares/spares.mk
+-include metal/metal.mk
 
 # CI
 # Synthesis through global placement of the slice, which stops on an

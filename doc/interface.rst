@@ -176,6 +176,9 @@ The receiver drops a packet whole, without any effect, when:
 * an initial set names a candidate twice;
 * a data packet names a cell that the filling staging bank already holds with the same symbol number (see below).
 
+From release 1.3 the control packet with a bad ``N`` or ``K`` and the initial set with a repeated candidate are
+reported in a result header (see Refused configuration packets). The other drops are not reported.
+
 After a reset, and after a packet that ends without ``tlast`` at its length, the receiver drops beats until a header
 beat. A beat with bit 63 clear can therefore never be taken as a header, so a packet cut by a reset is never taken
 as configuration. Dropped beats are still accepted (``s_axis_tready`` behaves as for any beat).
@@ -209,6 +212,7 @@ Header beat:
 Bits     Field
 ======== ===========================================
 63       1
+62       ``R``, configuration refused (release 1.3)
 59:56    8 (result)
 49:48    cell
 15:0     window number since reset, modulo 65536
@@ -259,6 +263,41 @@ Release  ``K`` in packet    Effect of a packet whose ``N`` is 2 to 256
 In release 1.1 the K register never holds a value above ``HYPS``. At the ports a ``K`` of ``HYPS`` keeps the whole
 set, as any larger ``K`` would, so settings written for a block with more hypotheses (16 with four lanes) keep every
 hypothesis here.
+
+Release 1.2 takes packets as release 1.1 does. Release 1.3 also takes them so, and reports each refused packet in
+a result header:
+
+======== ================================================ ==========================================
+Release  Refused control or initial-set packet             Header bit 62
+======== ================================================ ==========================================
+1.0-1.2  dropped, nothing seen at the ports                0
+1.3      dropped, reported once                            ``R`` (see below)
+======== ================================================ ==========================================
+
+Refused configuration packets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A packet is refused when it ends with ``tlast`` at its length and is then dropped for its content. These are a
+control packet with ``N`` outside 2 to 256 or ``K`` = 0, and an initial set that names a candidate twice. A ``K``
+above ``HYPS`` is taken, not refused. Framing drops, unknown types, duplicate data packets and beats dropped after a
+reset are not refusals.
+
+From release 1.3, ``R`` in a result header is 1 when at least one packet was refused after the previous header was
+sent into the output stage, or after reset for the first header. Result beats keep bit 62 at 0. A reset clears the
+flag. A refusal decided in the cycle in which a header enters the output stage is reported in the next header, so
+each refusal is reported in exactly one header. A header stalled by ``m_axis_tready`` keeps its ``R``, as every beat
+keeps its data.
+
+The parser decides a refusal some cycles after the packet's last beat is taken (an initial set is checked one slot a
+cycle), and under back-pressure a packet can wait in the receiver for thousands of cycles. The header that reports a
+refusal is therefore given by an interval at the ports:
+
+* earliest, the first header that is not yet at the port when the refused packet's last beat is taken;
+* latest, the first header of the first window, not abandoned, whose last symbol holds a data packet that follows
+  the refused packet in the stream.
+
+Refusals, in stream order, are matched in order to the headers with ``R`` set, each inside its interval, and every
+header with ``R`` set takes at least one refusal. A refusal whose interval is cut by a reset may go unreported.
 
 The hypothesis table (64 candidates for each of four cells) is a memory and is not cleared by a reset. It must be
 written before the first data packet that uses it. Its reset-time contents are unknown.

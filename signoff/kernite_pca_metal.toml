@@ -1,0 +1,35 @@
+include = ["signoff/kernite_pca.limits.toml", "signoff/kernite_pca_bumps.toml", "signoff/kernite_pca_eco_top.toml"]
+design = "metal/design.json"
+
+# RELEASE 1.3
+# Release 1.2's top of this outline with the configuration-refused flag built in metal on its spares by
+# metal/edit.tcl in build/metal, on the 1.2 slice of the same outline. The RTL, bench and cases are the
+# copy in build/metal (release 1.1's patched copy with metal/release_1_3_rtl.patch and
+# metal/release_1_3_bench.patch).
+[files]
+synth = "build/metal/build/kernite_pca/synth.v"
+odb = "build/metal/build/kernite_pca/final.odb"
+gds = "build/metal/build/kernite_pca/final.gds"
+
+[frozen]
+start = "build/metal/build/kernite_pca/start.odb"
+keep = ["base_layers", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
+except = ["spare_*", "u_result_formatter.skid_data[62]_reg", "m_axis_tdata[62]_reg", "m_axis_tdata[62]",
+          "config_payload[25]_reg", "u_result_formatter.buffer_fill[6]_reg"]
+reason = "the change itself (design review, M3): the used spares are new registers and gates and count as added clock sinks; header bit 62 now carries the flag, so the skid and output registers of bit 62 and the port m_axis_tdata[62] take a new next state; config_payload[25]_reg and u_result_formatter.buffer_fill[6]_reg take their scan input from a new flop"
+
+# Twice the plan: no cell added, 43 nets whose pins change
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 86
+
+[[macro]]
+name = "pca_slice"
+lef = "build/spares/build/pca_slice/views/pca_slice.lef"
+gds = "build/spares/build/pca_slice/final.gds"
+lib = { slow = "build/spares/build/pca_slice/views/pca_slice_slow.lib", fast = "build/spares/build/pca_slice/views/pca_slice_fast.lib", typical = "build/spares/build/pca_slice/views/pca_slice_typical.lib" }
+report = "build/signoff/pca_slice_spares/report.json"
