@@ -278,3 +278,68 @@ Releases section gives it.
        endpoint's slack is compared with the start.
      - the endpoint slack comparison at each level (``make spares-slack``) and timing in each 1.2 sign-off
        (runs/r23)
+
+Release 1.3 configuration-refused flag in metal only
+----------------------------------------------------
+
+The plan for release 1.3 (header bit 62 reports a refused configuration packet, built in metal on release 1.2's
+spares at both tops) was reviewed against the requirements, the result formatter, the configuration parser, the
+testbench, the flow's scan and synthesis scripts, the release 1.1 and 1.2 records and the sign-off command's help
+before any net was touched. Each case below is fixed in the plan as the specification's Releases section gives it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 30 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The output stage has no clock gate, and ``skid_data`` and ``m_axis_tdata`` hold by plain enables. A new bit
+       clocked with no enable copies the skid bit at the next edge, so a header with ``R`` set, stalled by
+       ``m_axis_tready``, falls to 0 while valid, and ``equiv`` fails on that register.
+     - high
+     - The enables are built in gates: the skid bit holds while ``skid_valid`` is set, and the output bit clears on
+       either reset and loads on ``load & (skid_valid | fire)``. The 1.2 tops already hold both registers of bit 62
+       (carrying 0) with the output's port buffer, so only their data inputs are rewired and no port buffer is
+       needed.
+     - the ``backpressure`` case with a header held 6,000 cycles while ``R`` is 1, ``equiv``, and ``electrical``
+       and ``timing`` in each 1.3 sign-off (runs/r24)
+   * - M2
+     - The bench compares all 64 bits of every result word with the model's, and the model has no cycles. Which
+       header reports a refusal depends on when the parser decides it, and a refused packet can wait behind full
+       staging banks for thousands of cycles, so a fixed expectation fails a run and a loose one no longer fails on
+       release 1.2.
+     - high
+     - The rule is an interval at the ports (Kernite-PCA interface, Refused configuration packets), checked on every
+       header in a check of its own with refusals matched in order, and bit 62 of headers is left out of the word
+       comparison.
+     - the bench's ``R`` check on every run, and the four runs with refusals failing on release 1.2's netlists
+       (``make metal-cases-on-1.2``, runs/r24)
+   * - M3
+     - The logic comparison reads every output and every register's next state, scan input included. With only
+       ``spare_*`` excepted, ``frozen`` fails on both tops, and renaming the used spares to the RTL's names would
+       count as added cells and moved placement.
+     - high
+     - Logic is kept, and the registers of bit 62, the port and the chain flops whose scan input now comes from a
+       new flop are listed by name under ``except`` with the reason. Used spares keep their names.
+     - ``frozen`` in each 1.3 sign-off, with its exceptions printed (runs/r24)
+   * - M4
+     - The reduced top's worst clock pin is in the formatter, 55.6 ps at TT against 60 ps, with FF hold at +6.0 ps.
+       A flop on that leaf adds clock wire to a buffer that cannot be resized, and the plan measured skew only.
+     - medium
+     - Each new flop's leaf is chosen by margin (TT slew, FF hold on the leaf's captured paths), estimated in the
+       edit session before routing, and every clock net routed again is listed and measured for slew, skew and rule
+       spacing against the start.
+     - ``clocks`` in each 1.3 sign-off and ``make metal-clocks`` (runs/r24)
+   * - M5
+     - The flow orders each chain one clock leaf at a time. A new flop spliced between two flops of another leaf
+       makes a link with their skew (28 ps against +6.0 ps of shift hold at FF), and metal alone cannot add a hold
+       buffer.
+     - medium
+     - Each new flop goes between two consecutive chain flops on its own leaf, and both links are timed for shift
+       hold at FF in the edit session before routing.
+     - shift-mode hold in each 1.3 sign-off, the flat timing check and the shift simulation (``make metal-checks``,
+       runs/r24)

@@ -660,3 +660,44 @@ keeps pins, pin order, outline, clock tree, placement and logic against the star
 planned cells added and nets routed again. The frozen check counts each spare flop and clock gate against the clock
 tree and each flop against logic, so ``spare_*`` is its only exception. Release 1.2 builds in ``build/spares``, a
 tree of its own, so that no file of releases 1.0 and 1.1 is written.
+
+Release 1.3 reports a refused configuration packet in bit 62 of the result header (``R``), so that the firmware can
+learn that a control packet or an initial set it sent changed nothing. The rule at the ports is given in the
+interface specification (Kernite-PCA interface, Refused configuration packets). The change is made as it would be
+after masks, in metal alone, on release 1.2's spares at the tops of both outlines. The slices stay release 1.2's.
+
+In RTL the change is small, and it is written as the metal builds it, so that the equivalence check holds:
+
+================================ ==================== ==========================================================
+Register                         Place                Next state
+================================ ==================== ==========================================================
+``config_refused``               configuration parser 1 for one cycle after a control packet with a bad ``N`` or
+                                                      ``K`` commits, or a check finds a repeated candidate
+``refused_flag``                 result formatter     cleared by reset; set by each pulse; loaded with the pulse
+                                                      alone when a header is sent into the output stage
+``skid_data[62]``                output stage         header bit 62 is ``refused_flag``; held while
+                                                      ``skid_valid`` is set, as every skid bit
+``m_axis_tdata[62]``             output stage         loaded with the other bits on ``load & (skid_valid |
+                                                      fire)``, cleared by either reset
+================================ ==================== ==========================================================
+
+The skid entry and the output register hold by plain enables, as the flow builds them, so a stalled header keeps its
+``R``. Release 1.2's tops already hold ``skid_data[62]`` and ``m_axis_tdata[62]`` as registers that carry a 0, with
+the output port's buffer, so the change adds two flops and rewires the next state of those two registers:
+
+* the RTL, model, bench and case changes are ``metal/release_1_3_rtl.patch`` and ``metal/release_1_3_bench.patch``,
+  which make applies, after release 1.1's patch, to a copy in ``build/metal``;
+* ``metal/plan.py`` finds the nets that carry each signal that the new logic reads by simulating the 1.2 netlist on
+  random register states against the RTL's signals, chooses the spares nearest those nets, a clock leaf and a scan
+  link for each new flop, and simulates the planned netlist against the patched RTL's next states before it writes
+  the plan;
+* ``metal/edit.tcl`` moves the spares' inputs from their tie nets to the planned nets and two existing register
+  inputs to the new logic, and ``spares/spares.tcl`` routes only the nets whose pins changed, with every other net
+  held and release 1.2's mending rules;
+* each new flop takes a ``clk_core`` leaf of its neighbours and sits between two consecutive flops of a chain on the
+  same leaf, so each chain link stays on one leaf;
+* each outline has its own sign-off configuration (``signoff/kernite_pca_metal.toml`` and
+  ``signoff/kernite_pca_reduced_metal.toml``), whose ``[frozen]`` table starts from the 1.2 top and keeps the base
+  layers, pins, pin order, outline, placement, clock tree and logic. Its exceptions are the used spares, the two
+  registers of bit 62 and the two chain flops whose scan input now comes from a new flop. The goals are no cell added
+  and twice the planned nets routed again.

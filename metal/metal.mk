@@ -159,10 +159,11 @@ metal-slack:
 	done; \
 	exit $$status
 
-# CLOCK NETS ROUTED AGAIN
+# CLOCK NETS ROUTED AGAIN AND THE PORT PATH
 # Slew and sink skew at TT of each clock net that the change routed again, on
-# the 1.2 and 1.3 sign-off runs, and its wires' spacing to other nets in both
-# databases. The new paths' slack is listed by metal-slack.
+# the 1.2 and 1.3 sign-off runs, its wires' spacing to other nets in both
+# databases, and the path from m_axis_tready into the output register of bit
+# 62 at SS and FF. The other new paths' slack is listed by metal-slack.
 metal-clocks:
 	@status=0; \
 	for top in $(METAL_TOPS); do \
@@ -172,12 +173,18 @@ metal-clocks:
 			> $$folder/clock_nets.txt; \
 		for side in start:$${top}_spares:start.odb new:$${top}_metal:final.odb; do \
 			name=$${side%%:*}; rest=$${side#*:}; run=$${rest%%:*}; database=$${rest#*:}; \
-			RUN=build/signoff/$$run SLICE_LIB=build/spares/build/$$slice/views/pca_slice_typical.lib NETS=$$folder/clock_nets.txt \
-				sta -no_init -exit metal/clock_nets.tcl > $$folder/clock_nets_$$name.log 2>&1 || status=1; \
+			CORNER=typical RUN=build/signoff/$$run SLICE_LIB=build/spares/build/$$slice/views/pca_slice_typical.lib NETS=$$folder/clock_nets.txt \
+				sta -no_init -exit metal/probe.tcl > $$folder/clock_nets_$$name.log 2>&1 || status=1; \
 			grep "^clock:\|^FAIL" $$folder/clock_nets_$$name.log | sed "s/^/$$top $$name: /"; \
 			DB=$$folder/$$database NETS=$$folder/clock_nets.txt OUT=$$folder/ndr_spacing_$$name.txt \
 				$(METAL_OPENROAD) spares/ndr_spacing.tcl > $$folder/ndr_spacing_$$name.log 2>&1 || status=1; \
 			grep "^ndr_spacing:" $$folder/ndr_spacing_$$name.log | sed "s/^/$$top $$name: /" || status=1; \
+			for corner in slow fast; do \
+				CORNER=$$corner RUN=build/signoff/$$run SLICE_LIB=build/spares/build/$$slice/views/pca_slice_$$corner.lib \
+					PATHS='m_axis_tready m_axis_tdata[62]_reg/D' \
+					sta -no_init -exit metal/probe.tcl > $$folder/port_path_$$name-$$corner.log 2>&1 || status=1; \
+				grep "^path:\|^FAIL" $$folder/port_path_$$name-$$corner.log | sed "s/^/$$top $$name: /"; \
+			done; \
 		done; \
 	done; \
 	exit $$status

@@ -236,6 +236,7 @@ def rtl_signals(simulation):
         "skid_valid_n": (~state["skid_valid"] & mask, mask),
         "skid_bit_n": (~state["skid_bit"] & mask, mask),
         "load_enable": (load_enable, ~both_resets & mask),
+        "scan_enable": (simulation.value("scan_en"), mask),
     }
     reference = {
         "state": state, "control_commit": control_commit, "length_ok": length_ok, "keep_ok": keep_ok,
@@ -347,6 +348,10 @@ def main():
         centres[cluster] = (sum(float(row["x"]) for row in rows) / len(rows),
                             sum(float(row["y"]) for row in rows) / len(rows))
 
+    # A net that takes a new load is routed again whole, so each of its loads
+    # counts as 2 um: a net with few loads moves little wire. In r24's first
+    # base route, ~skid_valid with 27 loads and a scan enable with 40 met held
+    # neighbours that mending may not move.
     def nearest_net(role, point):
         best = None
         for net in candidates.get(role, []):
@@ -355,7 +360,7 @@ def main():
                 continue
             reach = min(distance(point, other) for other in points)
             fanout = len(simulation.loads.get(net, []))
-            key = (reach + 0.5 * max(0, fanout - 8), net)
+            key = (reach + 2.0 * fanout, net)
             if best is None or key < best[0]:
                 best = (key, net, reach, fanout)
         return best
@@ -436,6 +441,25 @@ def main():
     if old_term:
         connections.append((old_term[0], old_term[1], "metal_output_data_n"))
 
+    # OLD GATES LEFT WITHOUT A LOAD
+    # The gates that drove the skid bit's data and the output bit's old term
+    # drive nothing now and stay in place. Their inputs on nets that the change
+    # routes again move to the skid bit's QN net, which both already read, so
+    # that those nets no longer run to a dead gate (r24's first base route met
+    # a held neighbour there).
+    rerouted = {net for _, _, net in connections}
+    skid_bit_net = instances[skid_register][1]["QN"]
+    old_nets = [instances[skid_register][1]["D"]] + ([old_term[2]] if old_term else [])
+    for old_net in old_nets:
+        if len(simulation.loads.get(old_net, [])) != 1:
+            continue
+        dead = simulation.driver[old_net][0]
+        for pin, net in sorted(instances[dead][1].items()):
+            if pin in OUTPUT_PINS or net == skid_bit_net or net not in rerouted:
+                continue
+            connections.append((dead, pin, skid_bit_net))
+            say(f"dead gate {dead}: {pin} leaves {net} for {skid_bit_net}")
+
     # CLOCK LEAF AND SCAN SPLICE OF EACH NEW FLOP
     # Two consecutive chain flops on one clk_core leaf, nearest the new flop:
     # the new flop takes that leaf and goes between them.
@@ -459,11 +483,16 @@ def main():
                 continue
             reach = distance(point, locations[name][1:]) + distance(point, locations[before][1:])
             if best is None or reach < best[0]:
-                best = (reach, before, name, leaf, flop_pins["SE"])
+                best = (reach, before, name, leaf)
         if best is None:
             failures.append(f"no chain link on a clk_core leaf for {cell}")
             continue
-        reach, before, after, leaf, enable = best
+        reach, before, after, leaf = best
+        enable = nearest_net("scan_enable", point)
+        if enable is None:
+            failures.append(f"no scan enable net for {cell}")
+            continue
+        enable = enable[1]
         chain_net = flops[after]["SI"]
         connections += [(cell, "CLK", leaf), (cell, "SE", enable), (cell, "SI", chain_net),
                         (after, "SI", f"metal_{output}")]

@@ -58,5 +58,11 @@ step eco-copy make eco-copy
 step function-kernite_pca_eco signoff_step build/ci/function-kernite_pca_eco \
   signoff/kernite_pca_eco.toml --only lock,design,bench --out build/ci/signoff-kernite_pca_eco -j 8
 
+# RELEASE 1.3
+# The tree that make prepares from release 1.1's copy and the 1.3 patches, and the bench on its RTL and cases
+step metal-copy make metal-copy
+step function-kernite_pca_metal signoff_step build/ci/function-kernite_pca_metal \
+  signoff/kernite_pca_metal.toml --only lock,design,bench --out build/ci/signoff-kernite_pca_metal -j 8
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
