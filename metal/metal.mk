@@ -96,10 +96,9 @@ $(foreach top,$(METAL_TOPS),$(eval $(call metal_rules,$(top))))
 
 metal-plan: $(foreach top,$(METAL_TOPS),$(METAL_DIR)/build/$(top)/plan.tcl)
 
-# Both tops one after the other: a top's check sessions are its largest.
+# Both tops side by side: a session of 7 threads peaked at 7 GB in r24.
 metal-tops:
-	@$(MAKE) --no-print-directory metal-kernite_pca
-	@$(MAKE) --no-print-directory metal-kernite_pca_reduced
+	@$(MAKE) --no-print-directory -j 2 metal-kernite_pca metal-kernite_pca_reduced
 
 metal-signoff:
 	@$(MAKE) --no-print-directory -j 2 $(addprefix metal-signoff-,$(METAL_TOPS)) SIGNOFF_JOBS=6
