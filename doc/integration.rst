@@ -303,3 +303,37 @@ The spare list gives each spare's name, master and place. The steps:
   and mend, with the nets listed in ``spares_route_nets.txt``; ``spares/rehearsal.tcl`` is an example edit).
 * Sign off with a copy of ``spares/pca_slice_rehearsal.toml``, whose ``[frozen]`` table starts from the 1.2
   database and keeps ``base_layers``, logic, pins, pin order and outline.
+
+Release 1.3
+-----------
+
+Release 1.3 sets bit 62 of a result header (``R``) when a configuration packet was refused since the previous
+header (Kernite-PCA interface, Refused configuration packets). It is a metal-only change of release 1.2's tops on
+their spares (doc/specification.rst, Releases). The slices are release 1.2's, unchanged, and every cell of the tops,
+fill included, is where release 1.2 put it. The files are under ``build/metal/build``, built by ``make metal``, with
+the views written by ``make metal-handoff``. ``OUTLINE`` is empty for the base outline and ``_reduced`` for
+the reduced one:
+
+=================================================================== =============================================
+File                                                                View
+=================================================================== =============================================
+``build/metal/build/kernite_pcaOUTLINE/final.gds``                  GDS
+``build/metal/build/kernite_pcaOUTLINE/views/kernite_pca.lef``      LEF
+``build/metal/build/kernite_pcaOUTLINE/views/kernite_pca_slow.lib`` Liberty, SS (``_fast`` FF, ``_typical`` TT)
+``build/metal/build/kernite_pcaOUTLINE/final.v``                    final netlist
+``build/metal/build/kernite_pcaOUTLINE/final.spef``                 SPEF of every corner
+``build/metal/build/kernite_pcaOUTLINE/spares.csv``                 the spares left: name, master, place, cluster
+``constraints/kernite_pca/func.sdc``, ``shift.sdc``                 SDC of each mode, as in release 1.0
+=================================================================== =============================================
+
+For chip integration:
+
+* ``m_axis_tdata[62]`` carries ``R`` in headers. Release 1.2 already drove it from a register of the output stage
+  through the port's buffer (always 0), so the pin, its driver and its timing arc are those of release 1.2;
+* the LEF abstract is unchanged, and the Liberty arcs move only where the changed nets' wires moved (figures in
+  runs/r24);
+* each top used 16 spares from three clusters (two flops, 14 gates), which leave its spare list. ``spares.csv`` beside
+  each 1.3 top lists the 376 that are left, and release 1.2's lists stay valid for the slices;
+* each new flop sits in a ``clk_core`` chain of the top between two consecutive flops on its own clock leaf, so two
+  chains of each top are one flop longer. The flop's output is inverted, like every chain flop's, and the scan
+  shift check traces the chains from the netlist (scan description and chain lengths in runs/r24).

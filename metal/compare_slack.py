@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
 # Endpoint slack of a 1.3 top against its 1.2 start. The used spares' pins
-# were unconstrained behind their tie cell and are constrained now, so they
-# leave both tables before spares/compare_slack.py compares the rest; their
-# slack, and that of the other endpoints that the change touched, is listed.
+# were unconstrained behind their tie cell and are constrained now, and the
+# old gates whose outputs the change left open are new endpoints, so both
+# leave the tables before spares/compare_slack.py compares the rest. The slack
+# of the endpoints that the change touched is listed, and the largest loss at
+# an endpoint with less than 30 ps of slack.
 
 import argparse
 import re
@@ -34,6 +36,7 @@ def main():
     parser.add_argument("new")
     parser.add_argument("--plan", required=True)
     parser.add_argument("--touched", action="append", default=[], help="a register or port the change rewired")
+    parser.add_argument("--open", action="append", default=[], help="an output pin that the change left open")
     arguments = parser.parse_args()
 
     used, touched = plan_names(arguments.plan)
@@ -43,7 +46,8 @@ def main():
         listed = []
         for side in (arguments.start, arguments.new):
             lines = Path(side).read_text().splitlines()
-            kept = [line for line in lines if line.startswith("#") or line.split("\t")[0].split("/")[0] not in used]
+            kept = [line for line in lines if line.startswith("#") or
+                    (line.split("\t")[0].split("/")[0] not in used and line.split("\t")[0] not in arguments.open)]
             if side == arguments.new:
                 listed = [line for line in lines if not line.startswith("#") and
                           (line.split("\t")[0].split("/")[0] in used + touched or line.split("\t")[0] in touched)]
@@ -57,6 +61,16 @@ def main():
     if not listed:
         print("FAIL  no endpoint of the change in the new table")
         return 1
+    start = dict(line.split("\t") for line in Path(arguments.start).read_text().splitlines() if not line.startswith("#"))
+    new = dict(line.split("\t") for line in Path(arguments.new).read_text().splitlines() if not line.startswith("#"))
+    near = [(float(new[pin]) - float(start[pin]), pin) for pin in start if pin in new and
+            "inf" not in (start[pin], new[pin]) and min(float(start[pin]), float(new[pin])) < 30.0]
+    if near:
+        change, pin = min(near)
+        print(f"near: {len(near)} endpoints under 30 ps, largest loss {max(0.0, -change):.3f} ps at {pin}"
+              f" ({float(start[pin]):.3f} -> {float(new[pin]):.3f})")
+    else:
+        print("near: no endpoint under 30 ps")
     for line in sorted(listed):
         pin, slack = line.split("\t")
         print(f"path: {pin} {slack} ps")

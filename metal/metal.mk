@@ -103,9 +103,14 @@ metal-tops:
 metal-signoff:
 	@$(MAKE) --no-print-directory -j 2 $(addprefix metal-signoff-,$(METAL_TOPS)) SIGNOFF_JOBS=6
 
-# The release bars on both, after runs with --record
-metal-release:
-	@$(MAKE) --no-print-directory metal-signoff SIGNOFF_FLAGS=--release
+# The release bars on both, after runs with --record, each in a folder of its
+# own so that the record runs, which the checks read, stay as they are
+metal-release: $(foreach top,$(METAL_TOPS),$(METAL_DIR)/build/$(top)/final.gds)
+	@for top in $(METAL_TOPS); do \
+		signoff run signoff/$${top}_metal.toml -j 6 --release --out build/signoff/$${top}_metal_release \
+			> build/signoff_$${top}_metal_release.log 2>&1 & \
+	done; wait
+	@for top in $(METAL_TOPS); do echo "$${top}_metal --release: $$(tail -1 build/signoff_$${top}_metal_release.log)"; done
 
 # PROJECT CHECKS
 # The released checks, run in the tree on the 1.3 tops and the 1.2 slices
@@ -136,6 +141,8 @@ metal-slack:
 	@status=0; \
 	for top in $(METAL_TOPS); do \
 		case $$top in kernite_pca) slice=pca_slice;; *) slice=pca_slice_reduced;; esac; \
+		open=$$(sed -n 's/^metal: .* is removed, \(.*\) left open$$/\1/p' $(METAL_DIR)/build/$$top/metal_edit.log \
+			| tr ',' '\n' | sed 's/^ */--open /' | tr '\n' ' '); \
 		for pair in slow:SS fast:FF; do \
 			corner=$${pair%:*}; extraction=$${pair#*:}; \
 			for mode in func shift; do \
@@ -150,8 +157,8 @@ metal-slack:
 				python3 metal/compare_slack.py $(METAL_DIR)/slack/$$top-$$corner-$$mode-start.tsv \
 					$(METAL_DIR)/slack/$$top-$$corner-$$mode-new.tsv --plan $(METAL_DIR)/build/$$top/plan.tcl \
 					--touched 'u_result_formatter.skid_data[62]_reg' --touched 'm_axis_tdata[62]_reg' \
-					--touched 'm_axis_tdata[62]' > $(METAL_DIR)/slack/$$top-$$corner-$$mode.txt 2>&1 || status=1; \
-				grep "^endpoint_slack:\|^path:\|^FAIL" $(METAL_DIR)/slack/$$top-$$corner-$$mode.txt \
+					--touched 'm_axis_tdata[62]' $$open > $(METAL_DIR)/slack/$$top-$$corner-$$mode.txt 2>&1 || status=1; \
+				grep "^endpoint_slack:\|^near:\|^path:\|^FAIL" $(METAL_DIR)/slack/$$top-$$corner-$$mode.txt \
 					|| tail -3 $(METAL_DIR)/slack/$$top-$$corner-$$mode.txt; \
 			done; \
 		done; \
@@ -243,7 +250,7 @@ metal:
 
 # PICTURE
 # The base top's edit: the used spares and the wires routed again
-runs/kernite_pca_metal.png: $(METAL_DIR)/build/kernite_pca/final.odb eco/eco_picture.tcl eco/eco_picture.py
-	ODB=$< NETS=$(METAL_DIR)/build/kernite_pca/spares_rerouted.txt OUT=$(METAL_DIR)/build/kernite_pca/metal_boxes.txt \
-		$(METAL_OPENROAD) eco/eco_picture.tcl > /dev/null
+runs/kernite_pca_metal.png: $(METAL_DIR)/build/kernite_pca/final.odb metal/metal_picture.tcl eco/eco_picture.py
+	ODB=$< PLAN=$(METAL_DIR)/build/kernite_pca/plan.tcl NETS=$(METAL_DIR)/build/kernite_pca/spares_route_nets.txt \
+		OUT=$(METAL_DIR)/build/kernite_pca/metal_boxes.txt $(METAL_OPENROAD) metal/metal_picture.tcl > /dev/null
 	klayout -zz -r eco/eco_picture.py -rd boxes=$(METAL_DIR)/build/kernite_pca/metal_boxes.txt -rd out=$@ -rd width=900

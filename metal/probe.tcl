@@ -26,11 +26,14 @@ foreach macro {fakeram_256x64 fakeram7_256x32} {
   read_liberty [need [kit_macro_lib $macro]]
 }
 read_liberty [need $::env(SLICE_LIB)]
-set_cmd_units -time ps
 read_verilog [need $run/layout/final.v]
 link_design kernite_pca
 read_spef [need $run/parasitics/$tag.spef]
+
+# The constraints that sign-off writes give times in ns, the kit's views in ps.
+set_cmd_units -time ns
 read_sdc [need $run/timing/func/$tag/effective.sdc]
+set_cmd_units -time ps
 
 proc escaped {name} {
   return [string map {[ \\[ ] \\]} $name]

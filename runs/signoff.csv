@@ -29,6 +29,21 @@ kernite_pca_eco,setup_slack_ns,0.05475
 kernite_pca_eco,synth_cells,19924
 kernite_pca_eco,timed_endpoints,22425
 kernite_pca_eco,wire_length_um,423687
+kernite_pca_metal,bench_prune_stall_symbol_cycles,256
+kernite_pca_metal,bench_symbol_cycles,256
+kernite_pca_metal,cell_area_um2,4198.27
+kernite_pca_metal,core_area_um2,111248
+kernite_pca_metal,die_area_um2,115260
+kernite_pca_metal,excepted_endpoints,218
+kernite_pca_metal,exceptions,14
+kernite_pca_metal,hold_slack_ns,0.006284
+kernite_pca_metal,max_delays_ns,1.96025
+kernite_pca_metal,period_ns,0.943
+kernite_pca_metal,power_mw,183.219
+kernite_pca_metal,setup_slack_ns,0.054808
+kernite_pca_metal,synth_cells,19942
+kernite_pca_metal,timed_endpoints,22433
+kernite_pca_metal,wire_length_um,424611
 kernite_pca_reduced,bench_prune_stall_symbol_cycles,256
 kernite_pca_reduced,bench_symbol_cycles,256
 kernite_pca_reduced,cell_area_um2,4182.75
@@ -59,6 +74,21 @@ kernite_pca_reduced_eco,setup_slack_ns,0.013755
 kernite_pca_reduced_eco,synth_cells,19924
 kernite_pca_reduced_eco,timed_endpoints,22425
 kernite_pca_reduced_eco,wire_length_um,447706
+kernite_pca_reduced_metal,bench_prune_stall_symbol_cycles,256
+kernite_pca_reduced_metal,bench_symbol_cycles,256
+kernite_pca_reduced_metal,cell_area_um2,4243.25
+kernite_pca_reduced_metal,core_area_um2,108981
+kernite_pca_reduced_metal,die_area_um2,112955
+kernite_pca_reduced_metal,excepted_endpoints,218
+kernite_pca_reduced_metal,exceptions,14
+kernite_pca_reduced_metal,hold_slack_ns,0.005954
+kernite_pca_reduced_metal,max_delays_ns,1.96025
+kernite_pca_reduced_metal,period_ns,0.943
+kernite_pca_reduced_metal,power_mw,183.973
+kernite_pca_reduced_metal,setup_slack_ns,0.013651
+kernite_pca_reduced_metal,synth_cells,19942
+kernite_pca_reduced_metal,timed_endpoints,22433
+kernite_pca_reduced_metal,wire_length_um,448647
 kernite_pca_reduced_spares,bench_prune_stall_symbol_cycles,256
 kernite_pca_reduced_spares,bench_symbol_cycles,256
 kernite_pca_reduced_spares,cell_area_um2,4243.25

@@ -15,17 +15,17 @@ gds = "build/metal/build/kernite_pca/final.gds"
 start = "build/metal/build/kernite_pca/start.odb"
 keep = ["base_layers", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
 except = ["spare_*", "u_result_formatter.skid_data[62]_reg", "m_axis_tdata[62]_reg",
-          "config_payload[25]_reg", "u_result_formatter.buffer_fill[6]_reg"]
-reason = "the change itself (design review, M3): the used spares are new registers and gates and count as added clock sinks; header bit 62 now carries the flag, so the skid and output registers of bit 62 take a new next state (the port m_axis_tdata[62] is driven by the output register of bit 62 as in release 1.2, and its function does not change); config_payload[25]_reg and u_result_formatter.buffer_fill[6]_reg take their scan input from a new flop"
+          "config_payload[25]_reg", "u_pruning_unit.issued_cell[0]_reg"]
+reason = "the change itself (design review, M3): the used spares are new registers and gates and count as added clock sinks; header bit 62 now carries the flag, so the skid and output registers of bit 62 take a new next state (the port m_axis_tdata[62] is driven by the output register of bit 62 as in release 1.2, and its function does not change); config_payload[25]_reg and u_pruning_unit.issued_cell[0]_reg take their scan input from a new flop"
 
-# Twice the plan: no cell added, 43 nets whose pins change
+# Twice the plan: no cell added; 42 nets whose pins change, 40 routed and 2 removed
 [[goal]]
 figure = "cells_added"
 max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 86
+max = 84
 
 [[macro]]
 name = "pca_slice"

@@ -18,14 +18,14 @@ except = ["spare_*", "u_result_formatter.skid_data[62]_reg", "m_axis_tdata[62]_r
           "config_payload[2]_reg", "u_pruning_unit.hyp_rest[117]_reg"]
 reason = "the change itself (design review, M3): the used spares are new registers and gates and count as added clock sinks; header bit 62 now carries the flag, so the skid and output registers of bit 62 take a new next state (the port m_axis_tdata[62] is driven by the output register of bit 62 as in release 1.2, and its function does not change); config_payload[2]_reg and u_pruning_unit.hyp_rest[117]_reg take their scan input from a new flop"
 
-# Twice the plan: no cell added, 43 nets whose pins change
+# Twice the plan: no cell added; 42 nets whose pins change, 40 routed and 2 removed
 [[goal]]
 figure = "cells_added"
 max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 86
+max = 84
 
 # 526 x 214.743 um, as release 1.0's reduced outline
 [[goal]]

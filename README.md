@@ -168,13 +168,15 @@ Open:
 - runs/: the run table and the records of the runs that decided something
 - eco/: the release 1.1 patch, the cone planner, the ECO script and its checks
 - spares/: the release 1.2 spare insertion, its reports and comparisons, and the metal-only rehearsal
+- metal/: the release 1.3 patches, the planner, the metal-only edit, its reports and the stamp check of releases 1.0
+  to 1.2
 
 ## Building and testing
 
 The test command is `make ci` (CI runs it through `.ci/run`). It runs the sign-off command's function checks at
 both levels, the flow of `pca_slice` through global placement, the floorplan and scan check (and its run on a
-deliberately broken copy), `signoff run --early` at both levels and the bench of release 1.1 on its patched copy,
-and ends with a count of passed and failed steps. `make signoff` builds both levels to GDS and runs the sign-off command on each and the project's own checks
+deliberately broken copy), `signoff run --early` at both levels and the benches of releases 1.1 and 1.3 on their
+patched copies, and ends with a count of passed and failed steps. `make signoff` builds both levels to GDS and runs the sign-off command on each and the project's own checks
 (`make checks checks-broken`, scripts/checks.mk); it takes hours. The stage targets (`synth-`, `floorplan-`,
 `place-`, `cts-`, `groute-`, `route-`, `eco-`, `final-LEVEL`, `views`, `bumps`, `pictures`) are in the Makefile,
 which pins 12 threads (the release run of runs/r12 used them). Build outputs go to build/. The release run is
@@ -204,6 +206,20 @@ comparisons with the start (`spares-slack`, `spares-power`), the hand-off views 
 release bars, and `make spares-rehearsal` makes and signs off the metal-only change of runs/r23 in build/rehearsal.
 The router's sessions of a 1.2 top peaked at 7.7 GB, and the make runs the two tops one after the other. The 1.2
 tree and its sign-off folders take about 14 GB of disk, and the release runs' folders 9 GB more.
+
+Release 1.3 is built by `make metal`, in build/metal, a copy of release 1.1's patched checkout with
+metal/release_1_3_rtl.patch and metal/release_1_3_bench.patch applied, whose top folders hold copies of the 1.2 top
+databases and whose slice folders link to the 1.2 slices. It synthesises the patched top there (for equiv), plans
+each top's change (metal/plan.py), applies it on the spares (metal/edit.tcl) and routes and mends the changed nets
+with spares/spares.tcl (sessions run by metal/sessions.sh at 7 threads, both tops side by side), signs both off with
+signoff/kernite_pca_metal.toml and signoff/kernite_pca_reduced_metal.toml, and runs the project's checks in the tree
+(`metal-checks`), the stamp check of releases 1.0 to 1.2 with the released GDS and databases (`metal-stamps`), the
+spares left, their reach and readiness (`metal-report`), every endpoint's slack against the 1.2 start
+(`metal-slack`), the clock nets routed again and the port path of bit 62 (`metal-clocks`) and the hand-off views
+against 1.2's (`metal-handoff`). `make metal-release` applies the release bars in folders of their own,
+`make metal-cases-on-1.2` runs the 1.3 cases at gate level on release 1.2's netlists, and
+`make runs/kernite_pca_metal.png` draws the base top's edit. CI runs the 1.3 bench
+(`signoff run signoff/kernite_pca_metal.toml --only lock,design,bench`) on the tree that `make metal-copy` prepares.
 
 The reduced outline, which gives the northern strip to the RF front-end block, is built by `make signoff-reduced`.
 It lays out each level again as `LEVEL_reduced` (build/LEVEL_reduced, the same stage targets) from the base build's
