@@ -335,5 +335,16 @@ For chip integration:
 * each top used 16 spares from three clusters (two flops, 14 gates), which leave its spare list. ``spares.csv`` beside
   each 1.3 top lists the 376 that are left, and release 1.2's lists stay valid for the slices;
 * each new flop sits in a ``clk_core`` chain of the top between two consecutive flops on its own clock leaf, so two
-  chains of each top are one flop longer. The flop's output is inverted, like every chain flop's, and the scan
-  shift check traces the chains from the netlist (scan description and chain lengths in runs/r24).
+  chains of each top are one flop longer:
+
+  ======================= ============================ ===================================
+  Top                     Chains, flops 1.2 to 1.3     New flops between
+  ======================= ============================ ===================================
+  ``kernite_pca``         3: 257 to 258, 4: 256 to 257 ``config_payload[9]`` and ``[25]``;
+                                                       ``issued_cell[1]`` and ``[0]``
+  ``kernite_pca_reduced`` 2: 256 to 257, 4: 256 to 257 ``config_payload[1]`` and ``[2]``;
+                                                       ``hyp_rest[115]`` and ``[117]``
+  ======================= ============================ ===================================
+
+  The new flop's output is inverted, like every chain flop's, so each of these chains now shifts out in the other
+  sense. The scan shift check traces the chains from the netlist and shifts all 105 (runs/r24).

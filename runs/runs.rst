@@ -60,6 +60,8 @@ r23   pca_slice    spares 1.2   +11.0 ps         0              +6.4 ps 0       
 r23   pca_slice    spares 1.2   +2.6 ps          0              +7.0 ps 0       0, 0       53.0% 28,972, 17,521 um2 (sign-off, reduced)
 r23   kernite_pca  spares 1.2   +54.8 ps         0              +6.3 ps 0       0, 0       70.2% 26,711, 115,260 um2 (sign-off, 392 spares)
 r23   kernite_pca  spares 1.2   +13.6 ps         0              +6.0 ps 0       0, 0       69.7% 27,356, 112,955 um2 (sign-off, reduced)
+r24   kernite_pca  metal 1.3    +54.8 ps         0              +6.3 ps 0       0, 0       70.2% 26,711, 115,260 um2 (sign-off, 16 spares used)
+r24   kernite_pca  metal 1.3    +13.7 ps         0              +6.0 ps 0       0, 0       69.7% 27,356, 112,955 um2 (sign-off, reduced)
 ===== ============ ============ ================ ============== ======= ======= ========== ===== ===================================
 
 r04's top also misses ``clk_bus`` by 47.8 ps on one endpoint, and r06's by 116.7 ps on 270 (stage-2 registers out of
@@ -74,4 +76,6 @@ makes a hold miss of its own. r20 is the reduced top after the corrected closing
 SIGNOFF PASS. r21 is the reduced outline from r18's empty build folder, which repeats r17 and r20. r22 is release 1.1, an
 ECO on both outlines' tops; its DRC column gives the routing check's violations and the deck's markers, which kept it
 from sign-off. r22b is the same ECO with its mending rounds, at f328b30: both ECO tops say SIGNOFF PASS. r23 is release 1.2, spare cells at all four levels of both outlines:
-every level says SIGNOFF PASS, and again with the release bars.
+every level says SIGNOFF PASS, and again with the release bars. r24 is release 1.3, the configuration-refused flag
+built in metal on the spares of both tops: both say SIGNOFF PASS with the base layers frozen, and again with the release
+bars.

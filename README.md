@@ -60,6 +60,24 @@ routed one net through a spare buffer in metal alone and signed it off with the 
 
 ![release 1.2 base slice: spare cells red, tie wires blue, banks orange, run r23](runs/pca_slice_spares.png)
 
+**Release 1.3** reports a refused configuration packet in bit 62 of the result header (`R`; doc/interface.rst,
+Refused configuration packets), built in metal alone on release 1.2's spares at both tops (metal/, runs/r24). The
+slices are release 1.2's. Release 1.2's tops already hold the skid and output registers of bit 62 (carrying 0) and
+the port's buffer, so each top uses 16 spares from three clusters: the refusal pulse beside the configuration
+parser (two NOR2, two NAND2, an OAI22 and a scan flop), the flag beside the result formatter (two NOR2, an OAI22, two
+inverters, a NAND2 and a scan flop) and the new data of the two registers of bit 62 (an inverter, an OAI22 and a
+NAND2). metal/plan.py finds every net that the new logic reads by simulating the 1.2 netlist against the RTL's
+signals, and checks the planned netlist against the patched RTL's next states before the edit. Each new flop takes
+the clock leaf of two consecutive chain flops and goes between them. Only the 42 nets whose pins change are routed
+(40) or removed (2), with every other net held and release 1.2's mending rules. **Release 1.3 signs off at both
+tops**: each says SIGNOFF PASS in its own configuration with the base layers, pins, pin order, outline, placement,
+clock tree and logic frozen apart from the listed exceptions, no cell added and 42 nets routed again (at most 84),
+and again with the release bars (31 checks each); equiv passes against the synthesised patched RTL, the new cases fail on release 1.2's netlists and pass
+on 1.3's, the project's checks pass on both tops, and no stamp of releases 1.0, 1.1 and 1.2 changed (runs/r24, commits
+e68a690 to cf91675).
+
+![release 1.3 base top: used spares red, wires routed again blue, banks orange, run r24](runs/kernite_pca_metal.png)
+
 ## Targets and results
 
 Figures come from the sign-off command unless marked "flow". Each names its run record under runs/ and the commit
@@ -138,6 +156,31 @@ slice.
 | Metal-only rehearsal | `base_layers` and logic frozen | one net through a spare BUFx4 of the base slice: SIGNOFF PASS, base layers 0 changes (not a release) | - |
 | Releases 1.0 and 1.1 | stamps unchanged | 43 stamps (40 of 1.0, 3 of 1.1), none changed | |
 
+### Release 1.3
+
+Figures of the 1.3 tops from their sign-off runs and the project's scripts (runs/r24; the databases and `--record`
+runs from one `make metal` call started at e68a690). Each top is judged against its 1.2 top, with its own outline's
+1.2 slice.
+
+| Target | Specification | Base outline | Reduced outline |
+| --- | --- | --- | --- |
+| Sign-off | SIGNOFF PASS, and with `--release` | SIGNOFF PASS: 30 checks pass; `--release` 31 | SIGNOFF PASS: 30 checks pass; `--release` 31 |
+| Core clock, SS | 943 ps | +54.8 ps, as 1.2 | +13.7 ps (+13.6 ps in 1.2) |
+| Hold, FF | 8 ps uncertainty | +6.3 ps, as 1.2 | +6.0 ps (5.95 against 5.97 ps in 1.2) |
+| Flat timing | both modes, SS and FF | func setup +11.0 ps, hold +22.1 ps (SS) and +6.3 ps (FF); shift hold +22.1 ps and +6.3 ps | func setup +2.6 ps, hold +25.0 ps (SS) and +6.0 ps (FF); shift hold +25.0 ps and +6.0 ps |
+| Endpoint slack against 1.2 | every endpoint, SS and FF, both modes | worst change -85.0 ps (SS, the skid bit's data pin, 476.9 ps left), -2.9 ps (FF); under 30 ps at most -2.2 ps | worst change -83.4 ps (SS, a spliced flop's scan input, 719.9 ps left), -5.7 ps (FF, `scan_out[4]`); under 30 ps at most -24.8 ps (the output bit's data pin, 54.6 to 29.8 ps), then -2.4 ps |
+| Port path of bit 62 | `m_axis_tready` to the output register, port budget | +113.4 ps at SS (+106.5 in 1.2), hold +50.2 ps at FF | +29.8 ps at SS (+54.6 in 1.2), hold +46.1 ps at FF |
+| Frozen | base layers, pins, pin order, outline, placement, clock tree, logic | 0 changes; the used spares, the two registers of bit 62 and two chain flops listed | the same |
+| Change size | no cell added; nets at most twice the plan | 0 cells added, 42 nets (at most 84) | 0 cells added, 42 nets |
+| Clock nets routed again | TT slew at most 55 ps, skew, rule spacing | two leaves: 19.0 and 18.6 ps (19.1, 15.3 ps in 1.2), sink skew 1.5 and 1.9 ps; no non-default rule on either | two leaves: 15.3 and 17.3 ps (19.8, 16.0 ps), skew 1.1 and 1.4 ps; no non-default rule |
+| Clock slew, port skew, IR | 60 ps, 47.15 ps, 1.8% | 48.9 ps, as 1.2; IR 1.19% | 55.6 ps, as 1.2; IR 0.99% |
+| Scan | at most 280 flops a chain | 105 chains shift; chains 3 and 4 one flop longer (258, 257) | chains 2 and 4 one flop longer (257, 257) |
+| SLVT, utilization, channels, reset | the project's checks | pass | pass |
+| Spares left | reach against 1.2 | 376 left, readiness passes; cluster reach 33.67 um as 1.2, 77 registers beyond 30 um (76 in 1.2) | 376 left; 31.83 um as 1.2, 25 beyond (25) |
+| New cases | fail on 1.2, pass on 1.3 | `reset_core`, `backpressure`, `malformed`, `config_stall` fail on 1.2's netlists on `R missing` alone; every run passes on 1.3 | the same netlist logic |
+| Hand-off views | against 1.2 | LEF identical; Liberty within 12.3 ps | LEF identical; Liberty within 5.5 ps outside scan, 29.7 ps on `scan_en` |
+| Releases 1.0 to 1.2 | stamps unchanged | 47 stamps (40, 3, 4), the 8 start copies and the 20 released GDS and databases: none changed or missing | |
+
 ## Closed and open
 
 Closed: the specifications, the reference model, the RTL of both levels, the testbench, the flow from synthesis to
@@ -148,16 +191,25 @@ runs/r21); the hand-off views of both outlines. For release 1.1: the patch, the 
 their plan and mending rounds, sign-off of both ECO tops with the release bars, the new cases and their failure on release 1.0, the
 project's checks on both ECO tops and their hand-off views (runs/r22). For release 1.2: spares at all four levels,
 their sign-off with the release bars, the project's checks, the spare lists, reach, readiness, endpoint and power
-comparisons, the hand-off views and the metal-only rehearsal (runs/r23).
+comparisons, the hand-off views and the metal-only rehearsal (runs/r23). For release 1.3: the RTL and bench patches,
+the new cases and their failure on release 1.2, the metal-only change on both tops with its plan, sign-off of both
+with the base layers frozen and the release bars, the project's checks, the endpoint, clock-net and port-path
+reports, the spares left, the hand-off views and the stamp check of releases 1.0 to 1.2 (runs/r24).
 
 Open:
 - at LANES = 5 the top exceeds its planned size and the slice's chains their length (runs/r13).
 - release 1.2: 76 registers of the base top and 25 of the reduced top lie beyond 30 um of a spare cluster (at most
   33.7 um), and a cluster whose grid point falls on a bank is split across it (runs/r23).
 - release 1.0's base slice GDS was found missing in r23 and streamed again by `make eco`: the same layout with new
-  date records; what removed the file is not known (runs/r23).
+  date records; two overlapping streams of one level can remove it (runs/r24).
 - the flat timing figures in shift mode of r16 to r22 were read before the check timed the registers behind clock
   gates; the corrected figures are in runs/r23.
+- release 1.3: the reduced top's output register of bit 62 keeps 29.8 ps of setup at SS, 24.8 ps less than in 1.2;
+  DRC ran on sampled windows, which were not shown to cover the edit (runs/r24).
+- a released GDS can be deleted by two overlapping streams of one level (`final_partial.gds` with
+  `.DELETE_ON_ERROR`); `make metal-stamps` now fails when a released GDS or database is missing, and the rule is
+  unchanged (runs/r24).
+- `spares/compare_power.py` has no bound on a change in power (runs/r24).
 
 ## Documents
 
