@@ -74,7 +74,7 @@ tops**: each says SIGNOFF PASS in its own configuration with the base layers, pi
 clock tree and logic frozen apart from the listed exceptions, no cell added and 42 nets routed again (at most 84),
 and again with the release bars (31 checks each); equiv passes against the synthesised patched RTL, the new cases fail on release 1.2's netlists and pass
 on 1.3's, the project's checks pass on both tops, and no stamp of releases 1.0, 1.1 and 1.2 changed (runs/r24, commits
-e68a690 to cf91675).
+e68a690 to cf91675). `make metal` ran as one call at cf91675 and passed.
 
 ![release 1.3 base top: used spares red, wires routed again blue, banks orange, run r24](runs/kernite_pca_metal.png)
 
