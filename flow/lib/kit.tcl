@@ -14,7 +14,7 @@ set tie_low {TIELOx1_ASAP7_75t_L L}
 set buffer_cell {BUFx2_ASAP7_75t_L A Y}
 
 # CORNERS
-# Sign-off corners: SS 0.63 V 100 C, FF 0.77 V 25 C, TT 0.70 V 0 C.
+# Sign-off corners: SS 0.63 V 100 C, FF 0.77 V 0 C, TT 0.70 V 25 C.
 set corner_tag(slow) SS
 set corner_tag(fast) FF
 set corner_tag(typical) TT
