@@ -110,8 +110,10 @@ define eco_signoff_rule
 eco-signoff-$(1): eco-$(1)
 	@tail -1 build/signoff_$(2).log 2>/dev/null | grep -q "^SIGNOFF PASS" \
 		|| $$(MAKE) --no-print-directory signoff-run-$(2)
-	@signoff run signoff/$(1)_eco.toml -j $$(SIGNOFF_JOBS) $$(SIGNOFF_FLAGS) > build/signoff_$(1)_eco.log 2>&1 || true
-	@echo "$(1)_eco: $$$$(tail -1 build/signoff_$(1)_eco.log)"
+	@tail -1 build/signoff_$(2).log | grep -q "^SIGNOFF PASS" || { echo "$(2): not signed off"; exit 1; }
+	@signoff run signoff/$(1)_eco.toml -j $$(SIGNOFF_JOBS) $$(SIGNOFF_FLAGS) > build/signoff_$(1)_eco.log 2>&1; \
+		echo "$(1)_eco: $$$$(tail -1 build/signoff_$(1)_eco.log)"; \
+		tail -1 build/signoff_$(1)_eco.log | grep -q "^SIGNOFF PASS"
 endef
 $(eval $(call eco_signoff_rule,kernite_pca,pca_slice))
 $(eval $(call eco_signoff_rule,kernite_pca_reduced,pca_slice_reduced))

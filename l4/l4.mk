@@ -57,17 +57,22 @@ l4-bumps: l4-copy
 
 # SIGN-OFF
 # The sign-off command on each level, from the checkout's root. The top needs
-# the slice's views and its passed run. SIGNOFF_FLAGS as for the released
-# levels; a run with --only gets its own --out.
+# the slice's views and its passed run: the slice is signed off first unless
+# its last run passed, and a level fails unless it says SIGNOFF PASS.
+# SIGNOFF_FLAGS as for the released levels; a run with --only gets its own --out.
 L4_SIGNOFF_JOBS := 6
 L4_SIGNOFF_NEEDS_pca_slice_l4 := l4-final-pca_slice_l4
 L4_SIGNOFF_NEEDS_kernite_pca_l4 := l4-views l4-final-kernite_pca_l4
+L4_SIGNOFF_SLICE_kernite_pca_l4 := pca_slice_l4
 
 define l4_signoff_rule
 .PHONY: l4-signoff-$(1)
 l4-signoff-$(1): $(L4_SIGNOFF_NEEDS_$(1))
-	@signoff run signoff/$(1).toml -j $(L4_SIGNOFF_JOBS) $$(SIGNOFF_FLAGS) > build/signoff_$(1).log 2>&1 || true
-	@echo "$(1): $$$$(tail -1 build/signoff_$(1).log)"
+	$$(if $$(L4_SIGNOFF_SLICE_$(1)),@tail -1 build/signoff_$$(L4_SIGNOFF_SLICE_$(1)).log 2>/dev/null | grep -q "^SIGNOFF PASS" \
+		|| $$(MAKE) --no-print-directory l4-signoff-$$(L4_SIGNOFF_SLICE_$(1)))
+	@signoff run signoff/$(1).toml -j $(L4_SIGNOFF_JOBS) $$(SIGNOFF_FLAGS) > build/signoff_$(1).log 2>&1; \
+		echo "$(1): $$$$(tail -1 build/signoff_$(1).log)"; \
+		tail -1 build/signoff_$(1).log | grep -q "^SIGNOFF PASS"
 endef
 $(foreach level,$(L4_LEVELS),$(eval $(call l4_signoff_rule,$(level))))
 

@@ -89,8 +89,9 @@ $(METAL_DIR)/build/$(1)/final.gds: $(METAL_DIR)/build/$(1)/final.odb build/spare
 metal-$(1): $(METAL_DIR)/build/$(1)/final.gds
 
 metal-signoff-$(1): metal-$(1) $(METAL_DIR)/build/kernite_pca/synth.v
-	@signoff run signoff/$(1)_metal.toml -j $$(SIGNOFF_JOBS) $$(SIGNOFF_FLAGS) > build/signoff_$(1)_metal.log 2>&1 || true
-	@echo "$(1)_metal: $$$$(tail -1 build/signoff_$(1)_metal.log)"
+	@signoff run signoff/$(1)_metal.toml -j $$(SIGNOFF_JOBS) $$(SIGNOFF_FLAGS) > build/signoff_$(1)_metal.log 2>&1; \
+		echo "$(1)_metal: $$$$(tail -1 build/signoff_$(1)_metal.log)"; \
+		tail -1 build/signoff_$(1)_metal.log | grep -q "^SIGNOFF PASS"
 endef
 $(foreach top,$(METAL_TOPS),$(eval $(call metal_rules,$(top))))
 
@@ -106,11 +107,19 @@ metal-signoff:
 # The release bars on both, after runs with --record, each in a folder of its
 # own so that the record runs, which the checks read, stay as they are
 metal-release: $(foreach top,$(METAL_TOPS),$(METAL_DIR)/build/$(top)/final.gds)
-	@for top in $(METAL_TOPS); do \
+	@jobs=""; \
+	for top in $(METAL_TOPS); do \
 		signoff run signoff/$${top}_metal.toml -j 6 --release --out build/signoff/$${top}_metal_release \
 			> build/signoff_$${top}_metal_release.log 2>&1 & \
-	done; wait
-	@for top in $(METAL_TOPS); do echo "$${top}_metal --release: $$(tail -1 build/signoff_$${top}_metal_release.log)"; done
+		jobs="$$jobs $$!"; \
+	done; \
+	status=0; \
+	for job in $$jobs; do wait $$job || status=1; done; \
+	for top in $(METAL_TOPS); do \
+		echo "$${top}_metal --release: $$(tail -1 build/signoff_$${top}_metal_release.log)"; \
+		tail -1 build/signoff_$${top}_metal_release.log | grep -q "^SIGNOFF PASS" || status=1; \
+	done; \
+	exit $$status
 
 # PROJECT CHECKS
 # The released checks, run in the tree on the 1.3 tops and the 1.2 slices

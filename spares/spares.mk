@@ -99,8 +99,9 @@ spares-views: $(foreach slice,$(SPARES_SLICES),$(SPARES_SLICE_VIEWS_$(slice)))
 # SIGN-OFF
 define spares_signoff_rule
 spares-signoff-$(1): spares-$(1) $(SPARES_VIEWS_$(1))
-	@signoff run signoff/$(1)_spares.toml -j $$(SIGNOFF_JOBS) $$(SIGNOFF_FLAGS) > build/signoff_$(1)_spares.log 2>&1 || true
-	@echo "$(1)_spares: $$$$(tail -1 build/signoff_$(1)_spares.log)"
+	@signoff run signoff/$(1)_spares.toml -j $$(SIGNOFF_JOBS) $$(SIGNOFF_FLAGS) > build/signoff_$(1)_spares.log 2>&1; \
+		echo "$(1)_spares: $$$$(tail -1 build/signoff_$(1)_spares.log)"; \
+		tail -1 build/signoff_$(1)_spares.log | grep -q "^SIGNOFF PASS"
 endef
 $(foreach level,$(SPARES_LEVELS),$(eval $(call spares_signoff_rule,$(level))))
 
@@ -233,8 +234,9 @@ spares-rehearsal: $(SPARES_DIR)/build/pca_slice/final.gds
 		spares/sessions.sh $(REHEARSAL_DIR) pca_slice edit
 	@cd $(REHEARSAL_DIR) && LEVEL=pca_slice scripts/stream_gds.sh > build/pca_slice/gds.log 2>&1 \
 		|| { tail -20 build/pca_slice/gds.log; exit 1; }
-	@signoff run spares/pca_slice_rehearsal.toml -j $(SIGNOFF_JOBS) > build/signoff_pca_slice_rehearsal.log 2>&1 || true
-	@echo "pca_slice_rehearsal: $$(tail -1 build/signoff_pca_slice_rehearsal.log)"
+	@signoff run spares/pca_slice_rehearsal.toml -j $(SIGNOFF_JOBS) > build/signoff_pca_slice_rehearsal.log 2>&1; \
+		echo "pca_slice_rehearsal: $$(tail -1 build/signoff_pca_slice_rehearsal.log)"; \
+		tail -1 build/signoff_pca_slice_rehearsal.log | grep -q "^SIGNOFF PASS"
 
 # THE WHOLE RELEASE
 # The start databases where they are missing, the spares of both slices side
