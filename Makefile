@@ -342,6 +342,7 @@ include eco/eco.mk
 -include spares/spares.mk
 -include metal/metal.mk
 -include l4/l4.mk
+-include mend/mend.mk
 
 # CI
 # Synthesis through global placement of the slice, which stops on an

@@ -74,9 +74,9 @@
       "+test=windows",
       "+test=pruning",
       "+test=reset_framing",
-      "+test=symbol_mix",
-      "+test=prune_stall",
-      "+test=config_stall"
+      "+test=symbol_mix,abandon_stall",
+      "+test=prune_stall,random_stall",
+      "+test=config_stall,table_reset"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,7 +1,7 @@
 # RELEASE 2.0: THE SIXTEEN-HYPOTHESIS DERIVATIVE
 # A new implementation at PCA_LANES 4 in a tree of its own, build/l4, made by
-# l4/tree.sh from the checkout: the released RTL, bench and flow with the 1.1
-# and 1.3 patches and the derivative's own patch, level names and per-block
+# l4/tree.sh from the checkout: the released RTL, bench and flow with the 1.1,
+# 1.3 and 1.4 patches and the derivative's own patch, level names and per-block
 # files. The tree's Makefile is the released one, so every stage keeps its
 # content stamp. Sign-off runs from the checkout's root on
 # signoff/pca_slice_l4.toml and signoff/kernite_pca_l4.toml.
@@ -14,7 +14,7 @@ L4_THREADS_pca_slice_l4 := 8
 L4_THREADS_kernite_pca_l4 := 12
 L4_INPUTS := $(filter-out %.pyc,$(shell find rtl tb tests model flow constraints scripts designs doc l4 -type f \
 	-not -path '*__pycache__*' 2>/dev/null | sort)) design.json Makefile eco/release_1_1.patch \
-	metal/release_1_3_rtl.patch metal/release_1_3_bench.patch
+	metal/release_1_3_rtl.patch metal/release_1_3_bench.patch mend/release_1_4_rtl.patch mend/release_1_4_bench.patch
 L4_MAKE = $(MAKE) --no-print-directory -C $(L4_DIR) THREADS=$(L4_THREADS)
 
 .PHONY: l4-copy l4-ci-flow l4-bumps l4-pictures l4-stamps $(addprefix l4-synth-,$(L4_LEVELS)) $(addprefix l4-place-,$(L4_LEVELS)) \

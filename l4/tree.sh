@@ -1,13 +1,13 @@
 #!/bin/bash
 # Builds the release 2.0 tree in $1 from the checkout: the released RTL, bench,
-# model and flow with the 1.1 and 1.3 patches, the derivative's own patch, the
+# model and flow with the 1.1, 1.3 and 1.4 patches, the derivative's own patch, the
 # level names of the derivative and its own per-block files.
 set -euo pipefail
 tree=$1
 work=$tree.new
 copied=(rtl tb tests model flow constraints scripts designs doc design.json Makefile)
-patches=(eco/release_1_1.patch metal/release_1_3_rtl.patch metal/release_1_3_bench.patch l4/release_2_0_rtl.patch
-  l4/release_2_0_bench.patch)
+patches=(eco/release_1_1.patch metal/release_1_3_rtl.patch metal/release_1_3_bench.patch mend/release_1_4_rtl.patch
+  mend/release_1_4_bench.patch l4/release_2_0_rtl.patch l4/release_2_0_bench.patch)
 
 # COPY AND PATCH
 # The tree is made beside the old one and only files whose content changed are

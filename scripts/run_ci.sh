@@ -64,6 +64,17 @@ step metal-copy make metal-copy
 step function-kernite_pca_metal signoff_step build/ci/function-kernite_pca_metal \
   signoff/kernite_pca_metal.toml --only lock,design,bench --out build/ci/signoff-kernite_pca_metal -j 8
 
+# RELEASE 1.4
+# The tree that make prepares with the 1.4 patches, the bench on its RTL and cases with coverage and mutants, the
+# new cases on release 1.3's RTL, and the early sign-off of the mended top on its synthesis
+step mend-copy make mend-copy
+step function-kernite_pca_mend signoff_step build/ci/function-kernite_pca_mend \
+  signoff/kernite_pca_mend.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-kernite_pca_mend -j 8
+step mend-cases-on-1.3 make mend-cases-on-1.3
+step synth-kernite_pca_mend make mend-synth
+step early-kernite_pca_mend signoff_step build/ci/early-kernite_pca_mend \
+  signoff/kernite_pca_mend.toml --early build/mend/build/kernite_pca/synth.v --out build/ci/early-kernite_pca_mend -j 8
+
 # RELEASE 2.0
 # The derivative's tree that make prepares, the bench at 16 slots with coverage and mutants, the slice's flow through
 # global placement with its floorplan check, and the early sign-off of both levels
