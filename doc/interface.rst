@@ -94,7 +94,7 @@ A configuration packet takes effect for every window that starts after it in the
 length, ``K``, the initial sets and the hypothesis table. A window that has started keeps its length, and the sets
 for window ``w`` use the table as it stands when window ``w`` starts. The table is read later, while the set is
 loaded, but a table write that follows the window's start in the stream waits (``s_axis_tready`` low) until those
-reads are done.
+reads are done. From release 1.4 the receiver takes no beat behind a table write until the write is in the table.
 
 Top-level ports
 ---------------
@@ -190,7 +190,7 @@ Two staging banks each hold one symbol of four cells. The receiver fills one whi
 slices. The open bank takes the symbol number of the first complete data packet written to it, and holds only
 packets of that number. The data packets of a symbol may come in any cell order. A bank closes when it holds a
 complete data packet of every cell. Data packets that follow go to the other bank, once it has been drained; until
-then the receiver stops at their header (``s_axis_tready`` low).
+then the receiver takes the header and at most four further beats, and then holds ``s_axis_tready`` low.
 
 * A second data packet for a cell that the open bank already holds, with the bank's number, is a protocol error, and
   the first one is kept.
@@ -292,7 +292,8 @@ The parser decides a refusal some cycles after the packet's last beat is taken (
 cycle), and under back-pressure a packet can wait in the receiver for thousands of cycles. The header that reports a
 refusal is therefore given by an interval at the ports:
 
-* earliest, the first header that is not yet at the port when the refused packet's last beat is taken;
+* earliest, the first header that is not yet at the port (not yet shown with ``m_axis_tvalid`` 1 at that edge) when
+  the refused packet's last beat is taken;
 * latest, the first header of the first window, not abandoned, whose last symbol holds a data packet that follows
   the refused packet in the stream.
 
@@ -323,7 +324,9 @@ accumulation banks            Each lane reads last symbol's sums from one bank a
 peak registers                The peaks of window ``w`` stay in the slice until sent. A slice does not start the
                               last symbol of window ``w+1`` while any of them are still in it.
 output back-pressure          Result beats wait in the output register and the peak buffers, then the slices,
-                              then the input stream. No result is lost or repeated.
+                              then the input stream. From release 1.4 the first data packet of window ``w``
+                              also waits until every result of window ``w-3`` has been sent into the output
+                              stage. No result is lost or repeated.
 ============================= =================================================================================
 
 Resets
@@ -338,8 +341,11 @@ Core reset ``rst_core_n`` (``clk_core`` edges):
 ============================== ======================================================================
 Edge                           What is seen
 ============================== ======================================================================
-up to ``E+4``                  Normal operation. Beats that move at these edges and are not yet in a
-                               closed staging bank are lost.
+up to ``E+4``                  Normal operation. The reset drops every staging bank and every sum, so
+                               no result after it uses a data packet taken before it. From release 1.4,
+                               a table write whose last beat moved at edge ``E-1`` or earlier, and that
+                               a later beat has passed, is in the table after the reset. Any other may
+                               be lost.
 after ``E+4``                  ``s_axis_tready`` and ``m_axis_tvalid`` are 0.
 ``E+5`` to ``R+4``             Every core control register of the top and of the slices holds its
                                reset value. Data registers, which are loaded before each use, keep

@@ -702,6 +702,61 @@ the output port's buffer, so the change adds two flops and rewires the next stat
   registers of bit 62 and the two chain flops whose scan input now comes from a new flop. The goals are no cell added
   and twice the planned nets routed again.
 
+Release 1.4 mends two faults of the top, found in the pruning unit's window bound and in the receiver's table
+writes. Both are at the top alone, so the slices stay release 1.2's. The rules at the ports are given in the interface
+specification (Kernite-PCA interface, Windows and pruning, Where two requests meet, Resets).
+
+* A window start waits for the window three before it. The first data packet of window ``w`` is held until the sets
+  of ``w-1`` are chosen and loaded and the result formatter has sent every result of ``w-3`` into the output stage.
+  The formatter gives its window number modulo 4 to the pruning unit for this. No started window is then more than
+  two ahead of the formatter, which every store kept by window number allows for: the set history (three entries a
+  cell), the peak ranker's rank entries (tagged by window parity) and the abandoned flags (modulo 4). The hold on set
+  loads alone did not bound a cell that runs an initial set or an abandoned window's copy, since it needs no peaks.
+* The port closes behind a table write. ``s_axis_tready`` falls as the beat after a table-write header moves and
+  rises once the pin register, the skid buffer and the parser are empty and the write is in the table. A beat taken
+  behind a waiting write was lost with it at a core reset, because the skid buffer and the parser's pending write are
+  cleared there. The next beat after a table write moves five edges after the write's last beat at the earliest,
+  so back-to-back table writes move one every six cycles.
+
+Synthesis grows by 56 cells and 2 flops at 12 slots and by 241 cells and 2 flops at 16 slots (runs/r27). The rate is
+unchanged: 256 cycles a symbol with the output ready, at a window length of 2 too. Release 2.0's tree applies the 1.4
+patches before its own, so the derivative carries both mends from its RTL freeze on.
+
+The mends add registers and logic in four units, so the tops of both outlines are laid out again from RTL rather than
+changed by an ECO. The slices, pins, outlines and flow are release 1.0's and 1.2's:
+
+* the RTL, bench and case changes are ``mend/release_1_4_rtl.patch`` and ``mend/release_1_4_bench.patch``, which
+  ``mend/tree.sh`` applies after the patches of 1.1 and 1.3 to a copy of the checkout in ``build/mend``. The tree's
+  Makefile is the released one with the stages of ``mend/stages.mk``;
+* each top takes its spares in the run, placed after scan stitching by release 2.0's method (Release 2.0, Spares),
+  in place of release 1.2's clusters along the spine;
+* the tops are placed and timed on the 1.2 slice of their outline, read from ``build/spares``, and the reduced top is
+  laid out from the base's netlist, pins and chains, as in release 1.0;
+* each outline has its own sign-off configuration (``signoff/kernite_pca_mend.toml`` and
+  ``signoff/kernite_pca_reduced_mend.toml``) with the same limits. The base's ``[frozen]`` table keeps pins, pin order
+  and outline against release 1.0's floorplan, and the reduced top's keeps logic, pins and pin order against the 1.4
+  base, with the spares as the only exception. Both have the die area and 256 cycles a symbol as goals.
+
+The bench takes a list of cases in one run, each started from its own core reset, so the three new cases share runs
+with released ones:
+
+======================== ======================== ===========================================================
+Case                     Run                      Drives and checks
+======================== ======================== ===========================================================
+``abandon_stall``        ``symbol_mix``           Initial sets, two and three abandoned windows and an output
+                                                  ready one cycle in 12, with a window start offered while the
+                                                  results of the window three before are still being sent.
+                                                  Every beat of the later packets is compared.
+``random_stall``         ``prune_stall``          100 rounds of slow or held output, initial sets, table
+                                                  writes and gaps that abandon windows.
+``table_reset``          ``config_stall``         Table writes that wait behind a set load while the output is
+                                                  held, then a core reset. No beat may move behind a waiting
+                                                  write, and a write that a later beat has passed must be in
+                                                  the table after the reset.
+======================== ======================== ===========================================================
+
+The three cases fail on release 1.3's RTL and pass on 1.4's, at 12 and 16 slots (``make mend-cases-on-1.3``).
+
 Release 2.0: the sixteen-hypothesis derivative
 ----------------------------------------------
 
