@@ -1,34 +1,7 @@
 # RELEASE 2.0 STAGES
-# Included at the end of the derivative tree's Makefile, where a rule of the
-# same target and prerequisites replaces the released one.
-
-# SPARE CELLS
-# The spares go in after the chains are stitched and before detailed
-# placement, so that the stitcher never meets a spare flop and the legalizer
-# places the logic around them. A second session of the global placement
-# stage places every cluster into the database that the first has saved. The
-# spare flops only hold their sites there, because the released stages stop on
-# any unclocked register. A second session of the clock tree stage creates
-# them on those sites.
-$(foreach level,$(LEVELS),$(eval build/$(level)/global_place.stamp: l4/spare_cells.tcl))
-$(foreach level,$(LEVELS),$(eval build/$(level)/cts.stamp: l4/spare_cells.tcl))
-
-build/%/global_place.odb: build/%/global_place.stamp
-	$(call run_stage,global_place,$(OPENROAD) flow/lib/global_place.tcl)
-	$(call run_stage,spare_cells,SPARES_STEP=place $(OPENROAD) l4/spare_cells.tcl)
-
-build/%/cts.odb: build/%/cts.stamp
-	$(call run_stage,cts,$(OPENROAD) flow/lib/cts.tcl)
-	$(call run_stage,spare_flops,SPARES_STEP=flops $(OPENROAD) l4/spare_cells.tcl)
-
-# GDS
-# Streamed again only when the database, the script or the slice's layout
-# changes in content, through a temporary file of its own. The released rule,
-# which follows dates, is cancelled first.
-build/%/final.gds: build/%/final.odb scripts/stream_gds.sh $$(GDS_$$*)
-
-build/%/gds.stamp: build/%/final.odb l4/stream_gds.sh $$(GDS_$$*) FORCE
-	$(update_stamp)
-
-build/%/final.gds: build/%/gds.stamp
-	LEVEL=$* l4/stream_gds.sh > build/$*/gds.log 2>&1 || { tail -20 build/$*/gds.log; exit 1; }
+# Included at the end of the derivative tree's Makefile. The spares and the
+# GDS, streamed through a temporary file of its own, come from the shared
+# stage file.
+SPARE_LEVELS := $(LEVELS)
+GDS_SCRIPT := l4/stream_gds.sh
+include l4/spare_stages.mk

@@ -40,7 +40,7 @@ cp -r l4/flow l4/constraints "$work/"
 mkdir -p "$work/signoff"
 cp signoff/pca_slice_l4.limits.toml signoff/kernite_pca_l4.limits.toml "$work/signoff/"
 mkdir -p "$work/l4"
-cp l4/stages.mk l4/stream_gds.sh $(find l4 -maxdepth 1 -name "*.tcl" -o -maxdepth 1 -name "*.py") "$work/l4/"
+cp l4/stages.mk l4/spare_stages.mk l4/stream_gds.sh $(find l4 -maxdepth 1 -name "*.tcl" -o -maxdepth 1 -name "*.py") "$work/l4/"
 perl -ni -e 'print unless /^-?include (eco|spares|metal)\//' "$work/Makefile"
 echo "include l4/stages.mk" >> "$work/Makefile"
 

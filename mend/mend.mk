@@ -10,7 +10,7 @@ MEND_TOPS := kernite_pca kernite_pca_reduced
 MEND_THREADS := 12
 MEND_INPUTS := $(filter-out %.pyc,$(shell find rtl tb tests model flow constraints scripts designs doc mend -type f \
 	-not -path '*__pycache__*' 2>/dev/null | sort)) design.json Makefile eco/release_1_1.patch \
-	metal/release_1_3_rtl.patch metal/release_1_3_bench.patch l4/spare_cells.tcl l4/spare_reach.tcl
+	metal/release_1_3_rtl.patch metal/release_1_3_bench.patch l4/spare_cells.tcl l4/spare_reach.tcl l4/spare_stages.mk
 MEND_MAKE = $(MAKE) --no-print-directory -C $(MEND_DIR) THREADS=$(MEND_THREADS)
 MEND_SLICE_kernite_pca := pca_slice
 MEND_SLICE_kernite_pca_reduced := pca_slice_reduced

@@ -23,7 +23,7 @@ done
 # The tops place their spares with the derivative's script. The release
 # targets of 1.1 to 1.3 are dropped from the tree's Makefile.
 mkdir -p "$work/l4" "$work/mend"
-cp l4/spare_cells.tcl l4/spare_reach.tcl "$work/l4/"
+cp l4/spare_cells.tcl l4/spare_reach.tcl l4/spare_stages.mk "$work/l4/"
 cp mend/stages.mk "$work/mend/"
 perl -ni -e 'print unless /^-?include (eco|spares|metal|l4|mend)\//' "$work/Makefile"
 echo "include mend/stages.mk" >> "$work/Makefile"
