@@ -78,10 +78,21 @@ e68a690 to cf91675). `make metal` ran as one call at cf91675 and passed.
 
 ![release 1.3 base top: used spares red, wires routed again blue, banks orange, run r24](runs/kernite_pca_metal.png)
 
+**Release 1.4** (work in progress) mends two faults of the top (mend/, runs/r27). The stream could start window
+w+3 while window w's results were still being sent, when cells ran initial or copied sets, and three stores kept
+modulo a few windows then aliased; a window's start now also waits until every result of window w-3 has been sent
+into the output stage. A table write that waited behind a set load let later beats in, and a core reset lost them
+all; the receiver now takes no beat behind a table write until it is in the table (doc/interface.rst, Resets). The
+slices are not involved. The new cases `abandon_stall`, `random_stall` and `table_reset` fail on release 1.3's RTL and
+pass on 1.4's at 12 and 16 slots, the bench keeps 256 cycles a symbol, and coverage stays at 100%. Both tops are laid
+out again from RTL in build/mend on the 1.2 slices, with their spares placed in the run; the base top is in its
+first run, and neither top is signed off yet. Release 1.3 stays the signed-off release until then.
+
 **Release 2.0** (work in progress) is the sixteen-hypothesis derivative: `LANES` = 4, eight banks a slice, 35
 macros, four updates a cycle per slice and still 256 cycles a symbol, with release 1.1's K rule and release 1.3's
 refused flag in its RTL (doc/specification.rst, Release 2.0; doc/interface.rst, Release 2.0 at 16 slots). It is a new
-implementation from RTL in one outline, built in build/l4 by l4/tree.sh as levels `pca_slice_l4` and `kernite_pca_l4`.
+implementation from RTL in one outline, built in build/l4 by l4/tree.sh as levels `pca_slice_l4` and `kernite_pca_l4`,
+and it carries release 1.4's mends from its RTL freeze on (its tree applies the 1.4 patches before its own).
 The slice synthesises to 33,005 cells and the top to 22,094 (runs/r25). The slice is 134.4 x 175.264 um and the top
 585.6 x 244 um (2.40:1), with 6.88 um kept free at both levels' north edge. Spares are designed in: clusters of
 release 1.2's make-up are placed after scan stitching on lines derived from the 30 um reach rule (18 in a slice, 65 at
@@ -279,7 +290,7 @@ Open:
 The test command is `make ci` (CI runs it through `.ci/run`). It runs the sign-off command's function checks at
 both levels, the flow of `pca_slice` through global placement, the floorplan and scan check (and its run on a
 deliberately broken copy), `signoff run --early` at both levels, the benches of releases 1.1 and 1.3 on their
-patched copies and the derivative's steps (below), and ends with a count of passed and failed steps. `make signoff` builds both levels to GDS and runs the sign-off command on each and the project's own checks
+patched copies, release 1.4's steps and the derivative's steps (below), and ends with a count of passed and failed steps. `make signoff` builds both levels to GDS and runs the sign-off command on each and the project's own checks
 (`make checks checks-broken`, scripts/checks.mk); it takes hours. The stage targets (`synth-`, `floorplan-`,
 `place-`, `cts-`, `groute-`, `route-`, `eco-`, `final-LEVEL`, `views`, `bumps`, `pictures`) are in the Makefile,
 which pins 12 threads (the release run of runs/r12 used them). Build outputs go to build/. The release run is
@@ -324,9 +335,31 @@ against 1.2's (`metal-handoff`). `make metal-release` applies the release bars i
 `make runs/kernite_pca_metal.png` draws the base top's edit. CI runs the 1.3 bench
 (`signoff run signoff/kernite_pca_metal.toml --only lock,design,bench`) on the tree that `make metal-copy` prepares.
 
+Release 1.4 is built by `make mend`, in build/mend, a tree that `make mend-copy` makes with mend/tree.sh from the
+checkout: the released RTL, bench, model and flow with eco/release_1_1.patch, the 1.3 patches and
+mend/release_1_4_rtl.patch and mend/release_1_4_bench.patch, and links to the 1.2 slices in build/spares. The
+tree's Makefile is the released one with the stages of mend/stages.mk, which place each top's spares in the run
+(l4/spare_cells.tcl) and stream the GDS when its inputs change in content (l4/spare_stages.mk). `make mend` builds
+release 1.0's floorplan of the base top (the frozen start of its pins and outline), both 1.2 slices where they are
+missing, the base top and then the reduced top from the base's netlist, pins and chains (`mend-final-LEVEL`, 12
+threads), signs both off with signoff/kernite_pca_mend.toml and signoff/kernite_pca_reduced_mend.toml
+(`mend-signoff-LEVEL`), and runs the project's checks in the tree (`mend-checks`), the spare reach and readiness
+(`mend-spare-reach`) and the hand-off views (`mend-handoff`). `make mend-release` applies the release bars,
+`make mend-cases-on-1.3` runs the 1.4 bench on release 1.3's RTL, where each new case must fail and every released
+run pass, and `make mend-pictures` draws both tops. CI runs the 1.4 bench with coverage and mutants, the new cases on
+1.3 and `signoff run --early` on the mended top's synthesis. Release 1.4's tops need none of the ECO and metal
+scripts of releases 1.1 and 1.3 (eco/release_1_1.tcl and its planner, metal/plan.py and metal/edit.tcl) or the
+tops' part of release 1.2's spares; they stay in eco/, spares/ and metal/ as the release records, and ran as one
+call each at f328b30 (`make eco`), a1da1b1 (`make spares`) and cf91675 (`make metal`). Release 1.4 reads their
+patches and the 1.2 slices.
+
+Every sign-off target (`signoff`, `signoff-reduced`, `eco-signoff-LEVEL`, `spares-signoff-LEVEL`, `metal-signoff-LEVEL`,
+`mend-signoff-LEVEL`, `l4-signoff-LEVEL` and the release targets) fails unless each of its runs ends in SIGNOFF PASS,
+and the ECO, 1.4 and 2.0 top targets first sign their slice off unless the slice's last run passed.
+
 Release 2.0 is built in build/l4, a tree that `make l4-copy` makes with l4/tree.sh from the checkout: the released
-RTL, bench, model and flow, eco/release_1_1.patch, metal/release_1_3_rtl.patch, metal/release_1_3_bench.patch and
-l4/release_2_0_rtl.patch and l4/release_2_0_bench.patch, the level names `pca_slice_l4` and `kernite_pca_l4`, and
+RTL, bench, model and flow, eco/release_1_1.patch, metal/release_1_3_rtl.patch, metal/release_1_3_bench.patch, the
+two 1.4 patches and l4/release_2_0_rtl.patch and l4/release_2_0_bench.patch, the level names `pca_slice_l4` and `kernite_pca_l4`, and
 the derivative's own per-block files (l4/flow, l4/constraints). The tree's Makefile is the released one with the
 stages of l4/stages.mk: the spares' two sessions after global placement and after the clock tree, and the GDS
 through a temporary file of its own. `make l4-final-pca_slice_l4` (8 threads), `make l4-views` and
