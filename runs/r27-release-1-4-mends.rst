@@ -1,0 +1,129 @@
+r27: release 1.4, two data mends of the top and a new run of its layout
+=========================================================================
+
+Release 1.4 mends two faults of the top that release 1.3 carries in both outlines and that release 2.0 carries at
+16 slots (Kernite-PCA specification, Releases). The slices are not involved. The RTL, bench and case changes are
+``mend/release_1_4_rtl.patch`` and ``mend/release_1_4_bench.patch``, applied in ``build/mend`` after the 1.1 and
+1.3 patches, and release 2.0's tree applies them before its own.
+
+Faults and mends
+----------------
+
+Window starts. ``pruning_unit`` held a window's first data packet only until the sets of the window before it were
+chosen and loaded. A cell that runs an initial set, or the copy of an abandoned window's set, needs no peaks, so with
+the output held the stream could start window ``w+3`` while window ``w`` was still in the formatter. Three stores
+kept modulo a few windows then aliased: the peak ranker's rank entries (tagged by window parity), the set history
+(three entries a cell, stepped by the formatter as it reports ``w`` and by the load of ``w+3``), and the abandoned
+flags modulo 4. In the directed input the window 8 packet of cell 3 named the candidates of prune(S(6), peaks of
+window 2): slot 0 carried candidate 48 where 33 was due, with metrics and taps right. The mend holds the first
+packet of ``w`` also until the formatter has sent every result of ``w-3`` into the output stage; the formatter gives
+its window number modulo 4 to the pruning unit, and the hold is one compare.
+
+Table writes. ``config_parser`` holds a table write in ``table_write_valid`` until the table port is free, and a
+core reset clears it. ``stream_receiver`` set ``s_axis_tready`` from its four-entry skid buffer alone, so up to four
+beats behind a waiting write were taken, and all were lost at the reset. The mend drops ``s_axis_tready`` as the
+beat after a table-write header moves, and raises it once the pin register, the skid buffer and the parser's commit
+stage are empty and no write waits. Two flops are added. The next beat after a write's last beat (edge ``t``) can
+move at ``t+5`` at the earliest: buffer at ``t+1``, commit at ``t+2``, ``table_write_valid`` at ``t+3``, table write
+at ``t+4``. The port takes beats up to ``E+4``, so a write that a later beat has passed ended at ``E-1`` or earlier
+and was written by ``E+3``, before the reset closes the table port. This gives the interface specification's rule
+(Resets): such a write is in the table after the reset, and any other may be lost.
+
+=================================== ============ ============ =====================
+Figure                              1.3          1.4          Note
+=================================== ============ ============ =====================
+top synthesis, 12 slots             19,949 cells 20,005 cells 5,200 and 5,202 flops
+top synthesis, 16 slots             22,094 cells 22,335 cells 5,887 and 5,889 flops
+``bench_symbol_cycles``             256          256          ``workload``
+``bench_prune_stall_symbol_cycles`` 256          256          N = 2
+=================================== ============ ============ =====================
+
+Verification
+------------
+
+The sign-off command takes at most twelve runs, and the bench had twelve, so the bench now takes a comma list of
+cases in one run (``+test=symbol_mix,abandon_stall``), each case from its own core reset and the same random state,
+so that it runs as it would alone. The old cases' stimulus and expected files are unchanged byte for byte.
+
+* ``abandon_stall`` follows the directed input of the window fault and compares every beat of cell 3's window 8
+  packet; a second part gives every cell a new initial set and abandons three windows, so that window 7 could start
+  while window 2 waits at the output.
+* ``random_stall`` runs 100 rounds of slow or held output, initial sets, table writes and gaps that abandon windows.
+* ``table_reset`` holds table writes behind a set load with the output held and then resets the core, once with one
+  write and two control packets behind it and once with two writes and a control packet; a third part sends a write
+  into an idle receiver with its payload four cycles after its header and a control packet right behind. The bench
+  fails when a beat moves behind a write that waits, or when a write that a later beat has passed is missing after
+  the reset. The expected file holds a variant for each set of writes that may be lost, and the port history rules
+  variants out.
+
+On release 1.3's RTL the three new runs fail on the bench's comparison and every released run passes
+(``make mend-cases-on-1.3``)::
+
+    abandon_stall  BENCH FAIL errors=186: result beat 352: got slot 0 candidate 48 tap 61 metric 2257406,
+                   expected slot 0 candidate 33 tap 61 metric 2313008
+    random_stall   BENCH FAIL errors=29: result beat 466: got slot 10 candidate 28, expected candidate 30
+    table_reset    BENCH FAIL errors=62: input beat 8100000000000000 moved behind table write 0, which waits for
+                   the sets of a window whose peaks the held output keeps
+
+The release 2.0 tree, unmended, fails the same three with 214, 62 and 40 errors. On 1.4 the bench passes 16 of 16
+items at 12 and 16 slots with both symbol figures at 256, coverage is 100% of 1,197 lines and 672 branches, and the
+drawn mutants give 30 of 30 and 18 of 20 in control logic at 12 slots (survivors 99, a spine stage's reset of
+``top_peak_valid``, and 103, a clock gate's reset term, both in unchanged logic and met before) and 29 of 30 and 18
+of 20 at 16 slots (survivors 13, 96 and 105, the same kinds). None of the drawn mutants fell in the new logic, so 27
+were made by hand:
+
+* Caught by ``abandon_stall`` and ``table_reset``: the hold compared with 1, or the formatter's window number minus 1
+  (a window held too soon).
+* Caught by the stall check (every run, or each run with a core reset): the hold compared with 3 or with ``>=``, the
+  window number plus 1, the newest window modulo 3, the formatter's window from the peaks' window.
+* Caught by ``abandon_stall`` and ``random_stall``: the hold dropped, as in release 1.3.
+* Caught by ``table_reset``: the port hold kept for one cycle; drained without the wait, the commit or the buffer
+  count, or at one buffer entry; the header copy stuck at 0; the wrong packet type; ready without the hold, as in
+  release 1.3; the wait tied low; the header from the pin register only.
+* Caught by ``table_reset``'s third part only (they passed before it was added): drained without the pin register,
+  the header copy kept for one cycle, ready from the hold a cycle late.
+* Caught by the goals check alone: the header check without the marker bit (274.25 cycles a symbol).
+* Not faults: the formatter's window from the current window, which releases the hold one cycle earlier, as the rule
+  allows; the wait tied to the write's valid or to the port's ready, and a hold behind a one-beat header with
+  ``tlast``, which only delay ``s_axis_tready``, and the specification gives no edge at which the port must reopen.
+  The hold register without a reset is equivalent, since it clears within two edges of any core reset.
+
+Layout
+------
+
+Both tops are laid out again from RTL in ``build/mend`` rather than changed by an ECO, on the 1.2 slices, with spares
+placed in the run by release 2.0's method (Kernite-PCA specification, Release 1.4). This session's build folder began
+empty, so the 1.0 slices of both outlines and their 1.2 spares were built again first, at the released thread counts
+(12 and 7), with the corrected corner comment of the kit file; release 1.0's base floorplan was built as the frozen
+start of the new base top.
+
+Base top, 12 threads:
+
+============ ================================================================================================
+Stage        Result
+============ ================================================================================================
+floorplan    19,998 cells, 7 macros, 5,202 scan flops; channels 8.016 um
+spares       53 clusters (46 on the grid), 742 cells, worst site reach 29.86 um
+place        23,245 cells, setup +81.8 ps (clk_core), +367.9 ps (clk_bus)
+cts          utilization 70.2%, SLVT 0.1%; clk_bus setup +252.7 ps, hold +6.7 ps
+groute       27,286 cells, 0 overflow (12.0% of tracks); clk_core setup -13.3 ps on 3 endpoints, hold -11.9 ps on 2
+============ ================================================================================================
+
+The three setup misses at global route start at one register of the set selector, ``member_value[0]``, whose
+buffered net drives 84 loads, and end at ``adding[3]``, ``adding[1]`` and ``excluded[45]``; the capture clock is
+84 ps earlier than the launch. The two hold misses are ``u_spine_stage_2/top_tap_credit_reg`` from slice 2's
+``tap_credit`` (-11.9 ps at FF) and a scan link into the peak ranker (-2.3 ps). The flow's ECO stage repairs both
+kinds on extracted wires, so the run went on to detailed routing.
+
+Open
+----
+
+* The base top's route, ECO, GDS and sign-off, then the reduced top from the base's final database, its sign-off,
+  the project's checks on both, spare reach on the final tops and the hand-off views.
+* The positive guarantee of the table-write rule is tested only where a write is passed after it waited; no case yet
+  sends a write that never waited and resets the core a few edges after a later beat passed it.
+* The port hold is seen by the bench only where writes wait behind a set load; three timing-only mutants survive,
+  because the specification gives no edge at which the port must reopen.
+* The header-marker mutant is caught by the goals check alone, which CI's ``--only lock,design,bench`` does not run.
+* ``abandon_stall``'s first part meets the rank-store fault only at an output rate of one beat in 12 or 16, and
+  ``random_stall`` is one seed (about half of the seeds tried catch a fault on 1.3).
