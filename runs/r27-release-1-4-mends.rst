@@ -51,7 +51,10 @@ so that it runs as it would alone. The old cases' stimulus and expected files ar
 * ``random_stall`` runs 100 rounds of slow or held output, initial sets, table writes and gaps that abandon windows.
 * ``table_reset`` holds table writes behind a set load with the output held and then resets the core, once with one
   write and two control packets behind it and once with two writes and a control packet; a third part sends a write
-  into an idle receiver with its payload four cycles after its header and a control packet right behind. The bench
+  into an idle receiver with its payload four cycles after its header and a control packet right behind; a fourth
+  sends, in nine repetitions from an idle receiver, one write with a control packet right behind it and resets the
+  core so that the write's last beat falls at ``E-7`` to ``E+1``, and checks with one window on the identity set
+  whether the new value is in the table. The bench
   fails when a beat moves behind a write that waits, or when a write that a later beat has passed is missing after
   the reset. The expected file holds a variant for each set of writes that may be lost, and the port history rules
   variants out.
@@ -69,8 +72,8 @@ The release 2.0 tree, unmended, fails the same three with 214, 62 and 40 errors.
 items at 12 and 16 slots with both symbol figures at 256, coverage is 100% of 1,197 lines and 672 branches, and the
 drawn mutants give 30 of 30 and 18 of 20 in control logic at 12 slots (survivors 99, a spine stage's reset of
 ``top_peak_valid``, and 103, a clock gate's reset term, both in unchanged logic and met before) and 29 of 30 and 18
-of 20 at 16 slots (survivors 13, 96 and 105, the same kinds). None of the drawn mutants fell in the new logic, so 27
-were made by hand:
+of 20 at 16 slots (survivors 13, 96 and 105, the same kinds). None of the drawn mutants fell in the new logic, so 32
+were made by hand. Each was run on the bench, with the RTL restored afterwards:
 
 * Caught by ``abandon_stall`` and ``table_reset``: the hold compared with 1, or the formatter's window number minus 1
   (a window held too soon).
@@ -82,6 +85,10 @@ were made by hand:
   release 1.3; the wait tied low; the header from the pin register only.
 * Caught by ``table_reset``'s third part only (they passed before it was added): drained without the pin register,
   the header copy kept for one cycle, ready from the hold a cycle late.
+* Caught by ``table_reset``'s fourth part only: table writes masked two edges into the core reset, which loses a
+  write that ended at ``E-1`` and was passed at ``E+4`` (``result beat 1718: got ... metric 2297182, expected ...
+  metric 2605287; the beat is that of table write 0 lost``). The parser reset one or two stages early, or writes
+  masked one edge in, lose only writes that the rule allows to be lost, and pass.
 * Caught by the goals check alone: the header check without the marker bit (274.25 cycles a symbol).
 * Not faults: the formatter's window from the current window, which releases the hold one cycle earlier, as the rule
   allows; the wait tied to the write's valid or to the port's ready, and a hold behind a one-beat header with
@@ -120,8 +127,9 @@ Open
 
 * The base top's route, ECO, GDS and sign-off, then the reduced top from the base's final database, its sign-off,
   the project's checks on both, spare reach on the final tops and the hand-off views.
-* The positive guarantee of the table-write rule is tested only where a write is passed after it waited; no case yet
-  sends a write that never waited and resets the core a few edges after a later beat passed it.
+* ``table_reset``'s fourth part reaches ``E-7`` to ``E+1`` from the port's idle timing, which the bench prints but
+  does not assert. On 1.4 a write that ends at ``E`` is kept too, one edge more than the rule promises, so the
+  bench's constant for ``n`` (1) is shown tight only on a scratch RTL that reopens the port a cycle early.
 * The port hold is seen by the bench only where writes wait behind a set load; three timing-only mutants survive,
   because the specification gives no edge at which the port must reopen.
 * The header-marker mutant is caught by the goals check alone, which CI's ``--only lock,design,bench`` does not run.
