@@ -208,6 +208,24 @@ runs from one `make metal` call started at e68a690). Each top is judged against 
 | Hand-off views | against 1.2 | LEF identical; Liberty within 12.3 ps | LEF identical; Liberty within 5.5 ps outside scan, 29.7 ps on `scan_en` |
 | Releases 1.0 to 1.2 | stamps unchanged | 47 stamps (40, 3, 4), the 8 start copies and the 20 released GDS and databases: none changed or missing | |
 
+### Release 1.4 (work in progress)
+
+Figures of the mended RTL and of the new base top so far (runs/r27). The slices are release 1.2's, built again in
+this build folder with their released figures.
+
+| Target | Specification | Base outline | Reduced outline |
+| --- | --- | --- | --- |
+| Sign-off, top | SIGNOFF PASS | not yet: the base top is in its first run | not started: laid out from the base's final database |
+| Slices | release 1.2 | `pca_slice_spares` SIGNOFF PASS again, 30 checks, setup +11.0 ps, hold +6.4 ps, 39.08 mW, as released | built again; its sign-off is running |
+| New cases | fail on 1.3, pass on 1.4 | `abandon_stall`, `random_stall`, `table_reset` fail on 1.3's RTL on the bench's comparison, every released run passes (`make mend-cases-on-1.3`); all 16 bench items pass on 1.4 | the same RTL |
+| Throughput | 256 cycles a symbol | 256 (`workload`), 256 at N = 2 (`prune_stall`) | the same RTL |
+| Function | bench, coverage, mutants | coverage 100% of lines and branches; mutants 30 of 30, 18 of 20 in control logic; 32 hand mutants of the new logic, each caught or argued (r27) | the same RTL |
+| Top size | about 20,450 cells | 20,005 synthesised (19,949 in 1.3), 5,202 flops; 27,286 at global route | - |
+| Spares | every register within 30 um | 53 clusters, 742 cells, worst site reach 29.86 um at placement | - |
+| Core clock, SS | 943 ps | +81.8 ps at placement; -13.3 ps at global route on 3 set-selector endpoints, flow | - |
+| Hold, FF | 8 ps uncertainty | -11.9 ps at global route on 2 endpoints, flow; the ECO stage repairs both on extracted wires | - |
+| Routing | 0 overflow | 0 overflow at global route, 12.0% of tracks | - |
+
 ### Release 2.0 (work in progress)
 
 Figures of the derivative from its first full pass (runs/r25, runs/r26). It has one outline.
@@ -227,7 +245,7 @@ Figures of the derivative from its first full pass (runs/r25, runs/r26). It has 
 | Clock slew, skew, port skew | 60 ps at TT, 47.15 ps | 24.4 ps, skew 75 ps, port skew 35.7 ps | not run |
 | SLVT share | at most 25% | 0.18% | 0.09% at global route |
 | Spare reach | every register within 30 um | 18 clusters, largest 28.86 um, placed and final | 65 clusters, largest 29.73 um, placed |
-| Function | bench, coverage, mutants | bench 12 of 12 runs at 16 slots; mutants 30 of 30, 17 of 20 in control logic | coverage 100% of lines and branches; mutants 29 of 30, 16 of 20 in control logic |
+| Function | bench, coverage, mutants | bench 12 of 12 runs at 16 slots; mutants 30 of 30, 17 of 20 in control logic | coverage 100% of lines and branches; mutants 29 of 30, 16 of 20 in control logic (r26); with the 1.4 patches 29 of 30, 18 of 20 (r27) |
 | Releases 1.0 to 1.3 | stamps unchanged | 49 stamps (40, 3, 4, 2), the 12 start copies and the 24 released GDS and databases: none changed or missing (`make l4-stamps`) | |
 
 ## Closed and open
@@ -243,7 +261,9 @@ their sign-off with the release bars, the project's checks, the spare lists, rea
 comparisons, the hand-off views and the metal-only rehearsal (runs/r23). For release 1.3: the RTL and bench patches,
 the new cases and their failure on release 1.2, the metal-only change on both tops with its plan, sign-off of both
 with the base layers frozen and the release bars, the project's checks, the endpoint, clock-net and port-path
-reports, the spares left, the hand-off views and the stamp check of releases 1.0 to 1.2 (runs/r24).
+reports, the spares left, the hand-off views and the stamp check of releases 1.0 to 1.2 (runs/r24). For release
+1.4: the RTL and bench patches, the new cases and their failure on release 1.3's RTL, and the hand mutants of the new
+logic (runs/r27).
 
 Open:
 - at LANES = 5 the top exceeds its planned size and the slice's chains their length (runs/r13).
@@ -259,6 +279,13 @@ Open:
   `.DELETE_ON_ERROR`); `make metal-stamps` now fails when a released GDS or database is missing, and the rule is
   unchanged (runs/r24).
 - `spares/compare_power.py` has no bound on a change in power (runs/r24).
+- release 1.4 (work in progress, runs/r27): the base top's route, ECO, GDS and sign-off, then the reduced top, the
+  project's checks, spare reach on the final tops and the hand-off views of both. Until then release 1.3 is the
+  signed-off block, with both faults. The bench cannot see three mutants of the port hold that only delay
+  `s_axis_tready`, since the specification gives no edge at which the port must reopen, and one that slows the
+  symbol rate is caught only by the goals check, which CI does not run. This build folder began empty and holds
+  the 1.0 and 1.2 slices and release 1.0's base floorplan again, not the 1.0 to 1.3 tops, so `make l4-stamps`
+  and `make metal-stamps` fail here on the missing released top databases.
 - release 2.0 (work in progress, runs/r25, runs/r26): the top again from its floorplan with the corrected scan port
   constraints, its detailed route, ECO, GDS and sign-off in both modes,
   flat timing across the hierarchy, the top's IR drop, clock and port figures, and spare reach on the final top;
@@ -269,7 +296,8 @@ Open:
   hold at global route -53.2 ps on slice 0's peak port. The top has 65 spare clusters against the plan's 40. A
   generated case now reaches every K from 17 to 31, but `reset_min`'s resets during a set load fall only in the
   first 130 of its 170 cycles at 16 slots, and the derivative's mutants 13, 94, 103, 110 and 111 (top; all but 13 in
-  control logic) and 94, 95 and 103 (slice) survive.
+  control logic) and 94, 95 and 103 (slice) survive; with the 1.4 patches the top's survivors are 13, 96 and 105
+  (r27).
 
 ## Documents
 
@@ -282,6 +310,7 @@ Open:
 - spares/: the release 1.2 spare insertion, its reports and comparisons, and the metal-only rehearsal
 - metal/: the release 1.3 patches, the planner, the metal-only edit, its reports and the stamp check of releases 1.0
   to 1.2
+- mend/: the release 1.4 patches, its tree and stages, the check of the new cases on release 1.3 and make targets
 - l4/: the release 2.0 derivative: its tree, RTL and bench patches, per-block flow files, spare stage, reach report,
   congestion map, stamp check of releases 1.0 to 1.3 and make targets
 
