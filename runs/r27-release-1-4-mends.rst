@@ -65,14 +65,15 @@ On release 1.3's RTL the three new runs fail on the bench's comparison and every
     abandon_stall  BENCH FAIL errors=186: result beat 352: got slot 0 candidate 48 tap 61 metric 2257406,
                    expected slot 0 candidate 33 tap 61 metric 2313008
     random_stall   BENCH FAIL errors=29: result beat 466: got slot 10 candidate 28, expected candidate 30
-    table_reset    BENCH FAIL errors=62: input beat 8100000000000000 moved behind table write 0, which waits for
+    table_reset    BENCH FAIL errors=86: input beat 8100000000000000 moved behind table write 0, which waits for
                    the sets of a window whose peaks the held output keeps
 
-The release 2.0 tree, unmended, fails the same three with 214, 62 and 40 errors. On 1.4 the bench passes 16 of 16
+The release 2.0 tree, unmended, failed the same three with 214, 62 and 40 errors (the first version of
+``table_reset``, before its last two parts). On 1.4 the bench passes 16 of 16
 items at 12 and 16 slots with both symbol figures at 256, coverage is 100% of 1,197 lines and 672 branches, and the
 drawn mutants give 30 of 30 and 18 of 20 in control logic at 12 slots (survivors 99, a spine stage's reset of
 ``top_peak_valid``, and 103, a clock gate's reset term, both in unchanged logic and met before) and 29 of 30 and 18
-of 20 at 16 slots (survivors 13, 96 and 105, the same kinds). None of the drawn mutants fell in the new logic, so 32
+of 20 at 16 slots (survivors 13, the slice sequencer's discard, met in r26, and 96 and 105, the same two kinds). None of the drawn mutants fell in the new logic, so 32
 were made by hand. Each was run on the bench, with the RTL restored afterwards:
 
 * Caught by ``abandon_stall`` and ``table_reset``: the hold compared with 1, or the formatter's window number minus 1
@@ -114,7 +115,19 @@ spares       53 clusters (46 on the grid), 742 cells, worst site reach 29.86 um
 place        23,245 cells, setup +81.8 ps (clk_core), +367.9 ps (clk_bus)
 cts          utilization 70.2%, SLVT 0.1%; clk_bus setup +252.7 ps, hold +6.7 ps
 groute       27,286 cells, 0 overflow (12.0% of tracks); clk_core setup -13.3 ps on 3 endpoints, hold -11.9 ps on 2
+route        0 violations after 7 iterations (11,401, 2,374, 1,879, 95, 11, 7, 7); 96 minutes, 23.6 GB at peak
+eco          on extracted wires before its edits: clk_core setup -41.1 ps on 19 endpoints, hold -11.4 ps on 2,
+             clk_bus hold -6.6 ps on 1, 47 slew or capacitance misses; 546 route buffers on 173 nets, 380 hold
+             buffers (119 of them at 77 slice input pins below 30 ps), 926 cells added, no functional setup
+             endpoint below 0 ps after repair; its detailed route, of every signal wire along the kept
+             guides, ended with 0 violations after 7 iterations (11,923, 2,654, 1,805, 71, 13, 12, 12)
+final        28,212 cells, utilization 70.4%, SLVT 0.1%; clk_core setup -36.6 ps on 8 endpoints (TNS
+             -135.7 ps), hold +7.6 ps; clk_bus setup +255.5 ps, hold +9.5 ps (flow)
 ============ ================================================================================================
+
+Stage times, minutes, at 12 threads on cores shared with the slices' runs, their sign-off, the bench runs and a CI
+run: floorplan 0.2, power 2.9, global placement 11.5, spares 0.9, placement 0.7, clock tree 13.6, spare flops
+0.6, global route 7.7, detailed route 99.5.
 
 The three setup misses at global route start at one register of the set selector, ``member_value[0]``, whose
 buffered net drives 84 loads, and end at ``adding[3]``, ``adding[1]`` and ``excluded[45]``; the capture clock is
@@ -122,11 +135,30 @@ buffered net drives 84 loads, and end at ``adding[3]``, ``adding[1]`` and ``excl
 ``tap_credit`` (-11.9 ps at FF) and a scan link into the peak ranker (-2.3 ps). The flow's ECO stage repairs both
 kinds on extracted wires, so the run went on to detailed routing.
 
+The base top misses setup after its ECO. Every failing endpoint is in the set selector (``adding[1]``, ``[3]``,
+``[4]``, ``[11]``, ``excluded[45]``, ...), on the path from ``member_value[0]`` that was -13.3 ps at global route.
+The ECO's slew repair split the loads of that register's buffered net (``net15008``, 25 loads near their limit) into
+groups, and the group buffer ``eco_slew_820501`` (BUFx12f) now stands in the path with 116.7 ps of delay, wire
+included. The ECO's setup repair ran after the buffers, with the new nets' wires estimated, and found no endpoint
+below 0 ps; the route that followed made them real::
+
+    member_value[0]_reg/QN  100.95   533.51
+    place15008/Y (BUFx10)    54.35   587.85   62 loads
+    eco_slew_820501/Y       116.70   704.56   12 loads
+    ...
+    adding[3]_reg/D                 1313.52   slack -36.6 ps
+
+The mend for the next run is in the ECO on the routed database: keep loads on paths with little setup slack out of
+the slew groups, or repair setup once more on the extracted wires after the ECO's route and route only the touched
+nets. The database, GDS and logs are in ``build/mend/build/kernite_pca``.
+
 Open
 ----
 
-* The base top's route, ECO, GDS and sign-off, then the reduced top from the base's final database, its sign-off,
-  the project's checks on both, spare reach on the final tops and the hand-off views.
+* The base top's setup after the ECO (above) and its sign-off, then the reduced top from the base's final database,
+  its sign-off, the project's checks on both, spare reach on the final tops and the hand-off views. Both 1.2 slices
+  say SIGNOFF PASS again in this build, with the released figures (setup +11.0 and +2.6 ps, hold +6.4 and +7.0 ps,
+  39.08 and 39.175 mW), 30 checks each.
 * ``table_reset``'s fourth part reaches ``E-7`` to ``E+1`` from the port's idle timing, which the bench prints but
   does not assert. On 1.4 a write that ends at ``E`` is kept too, one edge more than the rule promises, so the
   bench's constant for ``n`` (1) is shown tight only on a scratch RTL that reopens the port a cycle early.

@@ -74,6 +74,7 @@ r26   kernite_pca_l4 routing      -                -              -        -    
 r26   kernite_pca_l4 global route +0.5 ps          0              -52.9 ps 0       -          72.7% 29,237, 142,886 um2 (2.0, scan ports corrected)
 r27   kernite_pca    placement    +81.8 ps         0              -        -       -          69.8% 23,245, 115,260 um2 (1.4, spares)
 r27   kernite_pca    global route -13.3 ps         -18.7 ps       -11.9 ps 0       -          70.2% 27,286, 115,260 um2 (1.4)
+r27   kernite_pca    routed       -36.6 ps         -135.7 ps      +7.6 ps  0       0 (router) 70.4% 28,212, 115,260 um2 (1.4, after ECO, flow)
 ===== ============== ============ ================ ============== ======== ======= ========== ===== ===================================
 
 r04's top also misses ``clk_bus`` by 47.8 ps on one endpoint, and r06's by 116.7 ps on 270 (stage-2 registers out of
@@ -93,4 +94,4 @@ built in metal on the spares of both tops: both say SIGNOFF PASS with the base l
 bars. r25 is release 2.0, the derivative at four lanes, to global route; its top rows ran on slice views written from
 the slice's clock tree database and are estimates. r26 is release 2.0's first full pass: the slice signs off, and the
 top's detailed route had not finished when the run stopped. r27 is release 1.4, the base top laid out again from the
-mended RTL with its spares placed in the run.
+mended RTL with its spares placed in the run; it misses setup in the set selector after its ECO.

@@ -86,7 +86,8 @@ all; the receiver now takes no beat behind a table write until it is in the tabl
 slices are not involved. The new cases `abandon_stall`, `random_stall` and `table_reset` fail on release 1.3's RTL and
 pass on 1.4's at 12 and 16 slots, the bench keeps 256 cycles a symbol, and coverage stays at 100%. Both tops are laid
 out again from RTL in build/mend on the 1.2 slices, with their spares placed in the run; the base top is in its
-first run, and neither top is signed off yet. Release 1.3 stays the signed-off release until then.
+first run, routed with no violation but 36.6 ps short of setup in the set selector after its ECO, and neither top is
+signed off yet. Release 1.3 stays the signed-off release until then.
 
 **Release 2.0** (work in progress) is the sixteen-hypothesis derivative: `LANES` = 4, eight banks a slice, 35
 macros, four updates a cycle per slice and still 256 cycles a symbol, with release 1.1's K rule and release 1.3's
@@ -215,16 +216,16 @@ this build folder with their released figures.
 
 | Target | Specification | Base outline | Reduced outline |
 | --- | --- | --- | --- |
-| Sign-off, top | SIGNOFF PASS | not yet: the base top is in its first run | not started: laid out from the base's final database |
-| Slices | release 1.2 | `pca_slice_spares` SIGNOFF PASS again, 30 checks, setup +11.0 ps, hold +6.4 ps, 39.08 mW, as released | built again; its sign-off is running |
+| Sign-off, top | SIGNOFF PASS | not yet: the base top is routed and through its ECO, and misses setup (below) | started: laid out from the base's final database |
+| Slices | release 1.2 | `pca_slice_spares` SIGNOFF PASS again, 30 checks, setup +11.0 ps, hold +6.4 ps, 39.08 mW, as released | `pca_slice_reduced_spares` SIGNOFF PASS again, 30 checks, +2.6 ps, +7.0 ps, 39.175 mW, as released |
 | New cases | fail on 1.3, pass on 1.4 | `abandon_stall`, `random_stall`, `table_reset` fail on 1.3's RTL on the bench's comparison, every released run passes (`make mend-cases-on-1.3`); all 16 bench items pass on 1.4 | the same RTL |
 | Throughput | 256 cycles a symbol | 256 (`workload`), 256 at N = 2 (`prune_stall`) | the same RTL |
 | Function | bench, coverage, mutants | coverage 100% of lines and branches; mutants 30 of 30, 18 of 20 in control logic; 32 hand mutants of the new logic, each caught or argued (r27) | the same RTL |
-| Top size | about 20,450 cells | 20,005 synthesised (19,949 in 1.3), 5,202 flops; 27,286 at global route | - |
+| Top size | about 20,450 cells | 20,005 synthesised (19,949 in 1.3), 5,202 flops; 28,212 placed and routed | - |
 | Spares | every register within 30 um | 53 clusters, 742 cells, worst site reach 29.86 um at placement | - |
-| Core clock, SS | 943 ps | +81.8 ps at placement; -13.3 ps at global route on 3 set-selector endpoints, flow | - |
-| Hold, FF | 8 ps uncertainty | -11.9 ps at global route on 2 endpoints, flow; the ECO stage repairs both on extracted wires | - |
-| Routing | 0 overflow | 0 overflow at global route, 12.0% of tracks | - |
+| Core clock, SS | 943 ps | -36.6 ps on 8 set-selector endpoints after the ECO, flow (-13.3 ps at global route): a slew buffer of the ECO stands in the path (r27) | - |
+| Hold, FF | 8 ps uncertainty | +7.6 ps after the ECO, flow (-11.9 ps at global route) | - |
+| Routing | 0 overflow, 0 violations | 0 overflow at global route (12.0% of tracks); 0 violations after the route and after the ECO | - |
 
 ### Release 2.0 (work in progress)
 
