@@ -89,6 +89,8 @@ out again from RTL in build/mend on the 1.2 slices, with their spares placed in 
 first run, routed with no violation but 36.6 ps short of setup in the set selector after its ECO, and neither top is
 signed off yet. Release 1.3 stays the signed-off release until then.
 
+![release 1.4 base top, routed and through its ECO, not signed off, run r27](runs/kernite_pca_mend.png)
+
 **Release 2.0** (work in progress) is the sixteen-hypothesis derivative: `LANES` = 4, eight banks a slice, 35
 macros, four updates a cycle per slice and still 256 cycles a symbol, with release 1.1's K rule and release 1.3's
 refused flag in its RTL (doc/specification.rst, Release 2.0; doc/interface.rst, Release 2.0 at 16 slots). It is a new
