@@ -148,6 +148,27 @@ below 0 ps; the route that followed made them real::
     ...
     adding[3]_reg/D                 1313.52   slack -36.6 ps
 
+The sign-off command, run on the final database without the DRC, LVS and gate-level checks in a folder of its own
+(``--only`` the physical checks, ``build/signoff/kernite_pca_mend_physical``), reads the same miss and finds
+nothing else wrong (SIGNOFF FAIL on ``slack``, and on ``goals`` only because the bench was not in the run)::
+
+    fail setup/func/SS: -0.036596 ns (at least 0), u_pruning_unit.u_set_selector.member_value[0]_reg/QN to
+         u_pruning_unit.u_set_selector.adding[3]_reg/D; 8 of 10762 endpoints miss, by 0.1357 ns in all
+
+====================== ======================================================================
+Check                  Result
+====================== ======================================================================
+hold, FF               +1.4 ps (``scan_in[2]`` to a receiver buffer entry); SS +9.7 ps
+frozen                 pins, pin order and outline: 0 changes against release 1.0's floorplan
+clocks                 slew 52.0 ps at TT (limit 60); port skew 31.8 ps clk_core, 12.3 ps
+                       clk_bus at SS (limits 47.15 and 50.86 ps)
+IR drop                VDD 0.94%, VSS 0.98% (limit 1.8%)
+power, TT              183.43 mW
+electrical             no pin over its limit; worst slew 297.7 ps at SS (limit 320)
+routing                0 violations, opens or shorts in 28,365 signal nets
+die area               115,260 um2
+====================== ======================================================================
+
 The mend for the next run is in the ECO on the routed database: keep loads on paths with little setup slack out of
 the slew groups, or repair setup once more on the extracted wires after the ECO's route and route only the touched
 nets. The database, GDS and logs are in ``build/mend/build/kernite_pca``.

@@ -225,8 +225,10 @@ this build folder with their released figures.
 | Function | bench, coverage, mutants | coverage 100% of lines and branches; mutants 30 of 30, 18 of 20 in control logic; 32 hand mutants of the new logic, each caught or argued (r27) | the same RTL |
 | Top size | about 20,450 cells | 20,005 synthesised (19,949 in 1.3), 5,202 flops; 28,212 placed and routed | - |
 | Spares | every register within 30 um | 53 clusters, 742 cells, worst site reach 29.86 um at placement | - |
-| Core clock, SS | 943 ps | -36.6 ps on 8 set-selector endpoints after the ECO, flow (-13.3 ps at global route): a slew buffer of the ECO stands in the path (r27) | - |
-| Hold, FF | 8 ps uncertainty | +7.6 ps after the ECO, flow (-11.9 ps at global route) | - |
+| Core clock, SS | 943 ps | -36.6 ps on 8 set-selector endpoints after the ECO, the same in the flow and in a sign-off run of the physical checks (-13.3 ps at global route): a slew buffer of the ECO stands in the path (r27) | - |
+| Hold, FF | 8 ps uncertainty | +1.4 ps (sign-off, physical checks only) | - |
+| Clock slew, port skew, IR | 60 ps, 47.15 ps, 1.8% | 52.0 ps; 31.8 ps clk_core, 12.3 ps clk_bus; IR 0.94% (sign-off, physical checks only) | - |
+| Frozen | pins, pin order, outline against release 1.0 | 0 changes | - |
 | Routing | 0 overflow, 0 violations | 0 overflow at global route (12.0% of tracks); 0 violations after the route and after the ECO | - |
 
 ### Release 2.0 (work in progress)
