@@ -169,6 +169,12 @@ routing                0 violations, opens or shorts in 28,365 signal nets
 die area               115,260 um2
 ====================== ======================================================================
 
+The project's checks that read the final database alone pass in the tree (``make -C build/mend
+check-scan-kernite_pca check-slvt-kernite_pca check-channels-kernite_pca``): 105 chains shift (27,490 flops with the
+slices', longest 266), SLVT 0.09% (24 of 28,212 cells), and the channels are 8.016 um between the slices and 10.944
+and 11.008 um at the west and east edges. Flat timing, the reset check in the tree and spare reach on the final
+database were not run.
+
 The mend for the next run is in the ECO on the routed database: keep loads on paths with little setup slack out of
 the slew groups, or repair setup once more on the extracted wires after the ECO's route and route only the touched
 nets. The database, GDS and logs are in ``build/mend/build/kernite_pca``.

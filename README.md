@@ -229,6 +229,7 @@ this build folder with their released figures.
 | Hold, FF | 8 ps uncertainty | +1.4 ps (sign-off, physical checks only) | - |
 | Clock slew, port skew, IR | 60 ps, 47.15 ps, 1.8% | 52.0 ps; 31.8 ps clk_core, 12.3 ps clk_bus; IR 0.94% (sign-off, physical checks only) | - |
 | Frozen | pins, pin order, outline against release 1.0 | 0 changes | - |
+| Scan, SLVT, channels | the project's checks | 105 chains shift, longest 266; SLVT 0.09%; channels 8.016 um (flat timing not run) | - |
 | Routing | 0 overflow, 0 violations | 0 overflow at global route (12.0% of tracks); 0 violations after the route and after the ECO | - |
 
 ### Release 2.0 (work in progress)
