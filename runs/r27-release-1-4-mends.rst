@@ -179,6 +179,11 @@ The mend for the next run is in the ECO on the routed database: keep loads on pa
 the slew groups, or repair setup once more on the extracted wires after the ECO's route and route only the touched
 nets. The database, GDS and logs are in ``build/mend/build/kernite_pca``.
 
+The reduced top started from the base's final database beside the sign-off run: its floorplan puts all 926 pins
+and 7 macros at the base's coordinates ("every pin and macro matches build/kernite_pca/final.odb"), it takes 53
+clusters (742 cells, worst site reach 29.86 um), and its placement reads +85.3 ps (23,242 cells). Its clock tree
+stage was stopped with the session's runs and left no database.
+
 Open
 ----
 

@@ -75,6 +75,8 @@ r26   kernite_pca_l4 global route +0.5 ps          0              -52.9 ps 0    
 r27   kernite_pca    placement    +81.8 ps         0              -        -       -          69.8% 23,245, 115,260 um2 (1.4, spares)
 r27   kernite_pca    global route -13.3 ps         -18.7 ps       -11.9 ps 0       -          70.2% 27,286, 115,260 um2 (1.4)
 r27   kernite_pca    routed       -36.6 ps         -135.7 ps      +7.6 ps  0       0 (router) 70.4% 28,212, 115,260 um2 (1.4, after ECO, flow)
+r27   kernite_pca    sign-off     -36.6 ps         -135.7 ps      +1.4 ps  0       0 (router) 70.4% 28,212, 115,260 um2 (sign-off, 1.4, physical checks only)
+r27   kernite_pca    placement    +85.3 ps         0              -        -       -          -     23,242, 112,955 um2 (1.4, reduced)
 ===== ============== ============ ================ ============== ======== ======= ========== ===== ===================================
 
 r04's top also misses ``clk_bus`` by 47.8 ps on one endpoint, and r06's by 116.7 ps on 270 (stage-2 registers out of

@@ -218,7 +218,7 @@ this build folder with their released figures.
 
 | Target | Specification | Base outline | Reduced outline |
 | --- | --- | --- | --- |
-| Sign-off, top | SIGNOFF PASS | not yet: the base top is routed and through its ECO, and misses setup (below) | started: laid out from the base's final database |
+| Sign-off, top | SIGNOFF PASS | not yet: the base top is routed and through its ECO, and misses setup (below) | not yet: placed from the base's final database, +85.3 ps, every pin and macro at the base's place |
 | Slices | release 1.2 | `pca_slice_spares` SIGNOFF PASS again, 30 checks, setup +11.0 ps, hold +6.4 ps, 39.08 mW, as released | `pca_slice_reduced_spares` SIGNOFF PASS again, 30 checks, +2.6 ps, +7.0 ps, 39.175 mW, as released |
 | New cases | fail on 1.3, pass on 1.4 | `abandon_stall`, `random_stall`, `table_reset` fail on 1.3's RTL on the bench's comparison, every released run passes (`make mend-cases-on-1.3`); all 16 bench items pass on 1.4 | the same RTL |
 | Throughput | 256 cycles a symbol | 256 (`workload`), 256 at N = 2 (`prune_stall`) | the same RTL |
