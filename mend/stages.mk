@@ -26,6 +26,15 @@ include l4/spare_stages.mk
 # (mend/release_1_4_flow.patch, flow/lib/outline.tcl).
 BASE_kernite_pca_reduced := build/kernite_pca/place.odb flow/lib/outline.tcl
 
+# Its cells then take the base's global placement, in a third session of the
+# stage (flow/lib/base_placement.tcl).
+build/kernite_pca_reduced/global_place.stamp: build/kernite_pca/global_place.odb flow/lib/base_placement.tcl
+
+build/kernite_pca_reduced/global_place.odb: build/%/global_place.odb: build/%/global_place.stamp
+	$(call run_stage,global_place,$(OPENROAD) flow/lib/global_place.tcl)
+	$(call run_stage,spare_cells,SPARES_STEP=place $(OPENROAD) l4/spare_cells.tcl)
+	$(call run_stage,base_placement,$(OPENROAD) flow/lib/base_placement.tcl)
+
 # SETUP SWAPS
 # Threshold swaps for setup, found on the ECO's extracted wires by
 # flow/lib/setup_swap.tcl and applied by the final stage
