@@ -735,6 +735,12 @@ changed by an ECO. The slices, pins, outlines and flow are release 1.0's and 1.2
   the base's placed database, since no later stage of the base moves a pin or a macro or relinks a chain
   (``mend/release_1_4_flow.patch``, ``flow/lib/outline.tcl``); its sign-off compares logic, pins and pin order with the
   base's final database;
+* the reduced top takes the base's global placement in a third session of its global placement stage, after its
+  spares (``flow/lib/base_placement.tcl``, from the same patch): the buffers and sizes of its own timing-driven
+  global placement are replaced by the base's, every signal net is connected as in the base and compared with it,
+  and every cell takes the base's location, moved inside the core where the reduced core's lower north edge cuts it
+  off. Taps and spares stay where the reduced floorplan and spare stage put them, and legalization and the later
+  stages run as for the base;
 * a setup stage between the ECO and the final stage swaps each cell that drives a functional setup path below 10 ps
   on the ECO's extracted wires to its SLVT twin (``flow/lib/setup_swap.tcl``, from the same patch). A twin has the
   same outline and pins, so no cell moves and no wire changes. Registers, clock cells and cells with under 20 ps of

@@ -81,6 +81,9 @@ r28   kernite_pca    final        +30.0 ps         0              +7.6 ps  0    
 r28   kernite_pca    sign-off     +30.0 ps         0              +1.4 ps  0       0          70.4% 28,212, 115,260 um2 (sign-off, 1.4)
 r28   kernite_pca    global route -22.6 ps         -53.0 ps       -34.6 ps 0       -          69.7% 26,978, 112,955 um2 (1.4, reduced)
 r28   kernite_pca    routing      -                -              -        -       455        -     router, after 10 iterations, stopped (1.4, reduced)
+r29   kernite_pca    placement    +81.8 ps         0              -        -       -          -     23,245, 112,955 um2 (1.4, reduced, base's placement)
+r29   kernite_pca    global route +16.2 ps         0              -15.0 ps 0       -          69.7% 27,056, 112,955 um2 (1.4, reduced, base's placement)
+r29   kernite_pca    routing      -                -              -        -       0 (router) 69.7% 27,056, 112,955 um2 (1.4, reduced, after 7 iterations)
 ===== ============== ============ ================ ============== ======== ======= ========== ===== ===================================
 
 r04's top also misses ``clk_bus`` by 47.8 ps on one endpoint, and r06's by 116.7 ps on 270 (stage-2 registers out of

@@ -1,0 +1,101 @@
+r29: release 1.4, the reduced top on the base's global placement
+================================================================
+
+r28 left the reduced 1.4 top with a detailed route that did not converge: 455 violations after ten iterations, more
+than half of them below slice 1 at the east end of its spine-stage fence, where the reduced top's own global placement
+had packed the result formatter's output buffer and the peak ranker tighter than the base's (51% of the area against
+43% after placement). Lowering its placement density to 0.50 made it worse, and keep-outs could not be made there
+without breaking the legalizer or the spare grid.
+
+The two outlines have the same pins, macros, fences, spine, chains and synthesized netlist, and the reduced core ends
+only 4.32 um lower (y 208.17 against 212.49 um), in the channels beside the slices. The base's placement is the one
+whose detailed route completed. The reduced top therefore takes it. Every stage ran in ``build/mend`` at 12 threads
+(the stamps pin it), on 12 cores.
+
+Base placement
+--------------
+
+A third session of the reduced top's global placement stage, after its own global placement and its spares
+(``flow/lib/base_placement.tcl`` in the tree, from ``mend/release_1_4_flow.patch``; the rule is in
+``mend/stages.mk``), reads the base's ``global_place.odb``:
+
+* the timing-driven global placement of each outline adds buffers and sizes cells, so the two netlists differ by
+  those. The session removes the reduced placement's own buffers and makes the base's, and stops on any other cell
+  that only the reduced placement holds;
+* every cell takes the base's size;
+* every signal net of the base is rebuilt from its pins in the reduced top (a net with a port keeps the port's net,
+  any other its driver's, unless an earlier net took that one) and is then compared with the base's, pin for pin;
+* every cell takes the base's location; a cell that reaches outside the reduced core goes to the nearest location
+  inside it;
+* taps, spares and macros stay where the reduced floorplan and spare stage put them.
+
+============================ ==========================================================================
+Session                      Result (reduced top)
+============================ ==========================================================================
+cells                        1,446 buffers of the reduced placement removed, 1,462 of the base made,
+                             477 cells resized to the base's size
+nets                         22,707 pins moved onto the base's nets, 1,361 nets made, 1,275 emptied and
+                             removed; every signal net matches the base
+locations                    21,653 cells at the base's global placement, 1 of them moved inside the
+                             reduced core
+============================ ==========================================================================
+
+Seen to fail, in a scratch folder: with the connection pass left out and one pin of the base moved to another net
+(the scan input of ``config_payload[23]_reg``, from ``_00000_`` to ``_00001_``, in a copy of the base's database),
+the session names both nets and stops with "2 nets differ from" the copy.
+
+A first version moved the cells alone, kept the reduced netlist and put its own buffers at the mean of their
+connections. Its placement stage found 919 slew violations (the base's found 48), inserted 2,765 buffers and left
+clk_bus at -479.8 ps on ``fe_out[267]``; it was stopped before its clock tree. A second one removed the reduced
+placement's buffers with the resizer's ``remove_buffers`` on a list that did not resolve (STA-0349), which then took
+out all 3,158 buffers of the design; its placement stage inserted 4,503 buffers. Neither is in the tree.
+
+Stages
+------
+
+================ =================================================== ===================================================
+Stage            Reduced top (r29)                                   Base top (r27)
+================ =================================================== ===================================================
+placement        23,245 cells; clk_core +81.8 ps, clk_bus +367.9 ps  23,245 cells; clk_core +81.8 ps, clk_bus +367.9 ps
+clock tree       26,900 cells; clk_core +32.8 / +3.9 ps, clk_bus     27,129 cells; clk_core +12.4 / +4.8 ps, clk_bus
+                 +252.7 / +6.7 ps; utilization 69.7%                 +252.7 / +6.7 ps; utilization 70.2%
+global route     clk_core +16.2 ps, hold -15.0 ps on 3 endpoints     clk_core -13.3 ps, hold -11.9 ps on 2 (left to
+                 (left to the ECO); clk_bus +248.6 / +10.0 ps;       the ECO); clk_bus +259.5 / +9.9 ps; 0 overflow
+                 0 overflow, 12.06% of tracks; 27,056 cells
+================ =================================================== ===================================================
+
+The two tops are the same up to placement and differ from the clock tree on; each is timed and built on its own
+outline's 1.2 slice views.
+
+The global-route usage maps (``l4/congestion_map.tcl`` on each ``groute.odb``, drawn by ``l4/congestion_picture.py``
+as ``runs/kernite_pca_reduced_mend_r29_groute_usage.png``; the base's is ``runs/kernite_pca_mend_groute_usage.png``)
+compare so:
+
+=================================== ============== ================= =================
+Global route                        Base (r27)     Reduced, own      Reduced, base's
+                                                   placement (r28)   placement (r29)
+=================================== ============== ================= =================
+gcells at 70% or more               277            170               62
+busiest gcell, horizontal           92.4%          92.4%             82.6%
+busiest gcell, vertical             82.3%          91.5%             86.9%
+busiest gcell in x 200 to 220 um,   92.4%          91.5% V (r28)     86.9%
+y 40 to 70 um
+=================================== ============== ================= =================
+
+Spare reach (``l4/spare_reach.tcl``) on the placed database: 0 registers beyond 30.0 um of a spare of some kind, the
+largest distance 28.92 um (aoi, oai, xor, gate).
+
+Detailed route
+--------------
+
+The detailed route (``build/kernite_pca_reduced/route.log`` in the tree) started from that global route with no
+overflow and setup met, and reached 0 violations after iteration 6, in 48 minutes for the stage at 12 threads (the
+detailed route itself 46.7 minutes). Violations after each iteration:
+
+=============== ====== ===== ===== ===== ===== ===== ===== =====
+Iteration       0      1     2     3     4     5     6     7
+=============== ====== ===== ===== ===== ===== ===== ===== =====
+reduced (r29)   11,431 2,407 1,690 86    15    15    0
+base (r27)      11,401 2,374 1,879 95    11    7     7     0
+reduced (r28)   14,435 4,801 3,778 1,422 1,086 910   712   602
+=============== ====== ===== ===== ===== ===== ===== ===== =====
