@@ -35,6 +35,27 @@ build/kernite_pca_reduced/global_place.odb: build/%/global_place.odb: build/%/gl
 	$(call run_stage,spare_cells,SPARES_STEP=place $(OPENROAD) l4/spare_cells.tcl)
 	$(call run_stage,base_placement,$(OPENROAD) flow/lib/base_placement.tcl)
 
+# ECO AND CLOSING PASS OF THE REDUCED TOP
+# Two stages, so that a change to the closing pass (flow/lib/closing.tcl,
+# changed in mend/release_1_4_flow.patch) starts from the ECO's database,
+# eco_before_closing.odb, rather than running the ECO again.
+build/kernite_pca_reduced/eco_before_closing.stamp: build/%/eco_before_closing.stamp: build/%/route.odb \
+		flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/reports.tcl flow/lib/scan.tcl $$(ECO_FILES) $(FLOW_LIB) \
+		$$(VIEWS_$$*) FORCE
+	$(update_stamp)
+
+build/kernite_pca_reduced/eco_before_closing.odb: build/%/eco_before_closing.odb: build/%/eco_before_closing.stamp
+	$(call run_stage,eco,$(OPENROAD) flow/lib/eco.tcl)
+	@mv build/$*/eco.odb $@
+
+build/kernite_pca_reduced/eco.stamp: build/%/eco.stamp: build/%/eco_before_closing.odb $$(CLOSING_FILES) \
+		$(FLOW_LIB) $$(VIEWS_$$*) FORCE
+	$(update_stamp)
+
+build/kernite_pca_reduced/eco.odb: build/%/eco.odb: build/%/eco.stamp
+	$(call run_stage,closing,CLOSING_STEP=find $(OPENROAD) flow/lib/closing.tcl)
+	$(call run_stage,closing_route,CLOSING_STEP=route $(OPENROAD) flow/lib/closing.tcl)
+
 # SETUP SWAPS
 # Threshold swaps for setup, found on the ECO's extracted wires by
 # flow/lib/setup_swap.tcl and applied by the final stage
