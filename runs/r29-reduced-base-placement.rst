@@ -99,3 +99,32 @@ reduced (r29)   11,431 2,407 1,690 86    15    15    0
 base (r27)      11,401 2,374 1,879 95    11    7     7     0
 reduced (r28)   14,435 4,801 3,778 1,422 1,086 910   712   602
 =============== ====== ===== ===== ===== ===== ===== ===== =====
+
+ECO and closing pass
+--------------------
+
+The ECO (``flow/lib/eco.tcl`` with the top's edits) found 22 hold endpoints below 0 ps and 39 slew or capacitance
+violations on the extracted wires, put in 547 buffers along routed wires for 188 load pins, mended 358 hold
+endpoints with 398 buffers and 67 slice input pins with 81, and added 1,026 cells; its route ended with 0
+violations. Its figures (flow): clk_core setup +9.5 ps, hold +6.9 ps; clk_bus +273.0 / +8.5 ps; 28,082 cells,
+utilization 69.9%.
+
+The closing pass (``flow/lib/closing.tcl``) measured port skew 19.3 ps for clk_core (aim 42.4 ps) and 15.7 ps for
+clk_bus (aim 45.8 ps), no register clock pin over 55 ps at TT and 3 data load pins over 310 ps at SS (``wire1574/A``
+351.0 ps, ``wire1391/A`` 320.0 ps, ``u_spine_stage_3/slice_tap_data[7]_reg/D`` 312.9 ps), and buffered each along its
+wire (5 buffers, 8 nets routed again). Its incremental detailed route then stopped with DRT-1231 at
+``u_pruning_unit.u_peak_ranker.gen_metric[8].metric[7]_reg/D``, a net that it had not touched. Two faults of the
+released pass followed:
+
+* it stripped the backslashes from the router's pin name before looking the instance up, while the database holds the
+  name with them, so it failed with "no instance for" the pin instead of removing the net's wires. The look-up was
+  mended, and the whole ECO ran again (the pass's file is among the ECO's stamp inputs) to the same figures;
+* with that net's wires removed, the route stopped on ``u_pruning_unit.gen_history_cell[2].gen_history[1].slots[67]_reg/SI``;
+  with those removed too, the third route ended with 700 markers that stayed at 700 through its last iterations, and
+  the stage failed (``build/kernite_pca_reduced/closing_route_failed_r29.log`` in the tree).
+
+The pass now removes every signal wire after a first stop and routes the block again along the kept guides, as the
+top's ECO routes, and fails on a second stop. In the 1.4 tree the reduced top's ECO and its closing pass became two
+stages, each with its own stamp. The ECO's database of the run above was kept as the first stage's product: the new
+stamp hashes the same files as the old one without the closing pass's, and none of them changed in content since that
+ECO ran.

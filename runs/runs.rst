@@ -84,6 +84,7 @@ r28   kernite_pca    routing      -                -              -        -    
 r29   kernite_pca    placement    +81.8 ps         0              -        -       -          -     23,245, 112,955 um2 (1.4, reduced, base's placement)
 r29   kernite_pca    global route +16.2 ps         0              -15.0 ps 0       -          69.7% 27,056, 112,955 um2 (1.4, reduced, base's placement)
 r29   kernite_pca    routing      -                -              -        -       0 (router) 69.7% 27,056, 112,955 um2 (1.4, reduced, after 7 iterations)
+r29   kernite_pca    routed       +9.5 ps          0              +6.9 ps  0       0 (router) 69.9% 28,082, 112,955 um2 (1.4, reduced, after ECO, before closing, flow)
 ===== ============== ============ ================ ============== ======== ======= ========== ===== ===================================
 
 r04's top also misses ``clk_bus`` by 47.8 ps on one endpoint, and r06's by 116.7 ps on 270 (stage-2 registers out of
@@ -98,11 +99,15 @@ makes a hold miss of its own. r20 is the reduced top after the corrected closing
 SIGNOFF PASS. r21 is the reduced outline from r18's empty build folder, which repeats r17 and r20. r22 is release 1.1, an
 ECO on both outlines' tops; its DRC column gives the routing check's violations and the deck's markers, which kept it
 from sign-off. r22b is the same ECO with its mending rounds, at f328b30: both ECO tops say SIGNOFF PASS. r23 is release 1.2, spare cells at all four levels of both outlines:
-every level says SIGNOFF PASS, and again with the release bars; the reduced top's detailed route was stopped. r24 is release 1.3, the configuration-refused flag
+every level says SIGNOFF PASS, and again with the release bars; the reduced top's detailed route was stopped. r29 lays the reduced 1.4
+top out again on the base's global placement: it routes to 0 violations after 7 iterations and passes its ECO, and
+its closing route stopped on pins without an access point and was changed. r24 is release 1.3, the configuration-refused flag
 built in metal on the spares of both tops: both say SIGNOFF PASS with the base layers frozen, and again with the release
 bars. r25 is release 2.0, the derivative at four lanes, to global route; its top rows ran on slice views written from
 the slice's clock tree database and are estimates. r26 is release 2.0's first full pass: the slice signs off, and the
 top's detailed route had not finished when the run stopped. r27 is release 1.4, the base top laid out again from the
 mended RTL with its spares placed in the run; it misses setup in the set selector after its ECO. r28 is release 1.4's
 setup stage of threshold swaps on the ECO's extracted wires and the sign-off of the new tops; the base top says
-SIGNOFF PASS, and again with the release bars; the reduced top's detailed route was stopped.
+SIGNOFF PASS, and again with the release bars; the reduced top's detailed route was stopped. r29 lays the reduced 1.4
+top out again on the base's global placement: it routes to 0 violations after 7 iterations and passes its ECO, and
+its closing route stopped on pins without an access point and was changed.

@@ -87,9 +87,9 @@ slices are not involved. The new cases `abandon_stall`, `random_stall` and `tabl
 pass on 1.4's at 12 and 16 slots, the bench keeps 256 cycles a symbol, and coverage stays at 100%. Both tops are laid
 out again from RTL in build/mend on the 1.2 slices, with their spares placed in the run and a setup stage of
 threshold swaps on the ECO's extracted wires. The base top says SIGNOFF PASS, also with the release bars (runs/r28).
-The reduced top, laid out from the base's netlist, pins and chains, is not routed yet: its detailed route converged
-too slowly and was stopped. Release 1.3, with both faults, stays the released block in both outlines until the
-reduced 1.4 top signs off too.
+The reduced top takes the base's netlist, pins and chains and its global placement (runs/r29); it is routed with 0
+violations and through its ECO, and its closing pass, final stage and sign-off are still to run. Release 1.3, with
+both faults, stays the released block in both outlines until the reduced 1.4 top signs off too.
 
 ![release 1.4 base top, signed off, run r28](runs/kernite_pca_mend.png)
 
@@ -215,25 +215,25 @@ runs from one `make metal` call started at e68a690). Each top is judged against 
 
 ### Release 1.4 (work in progress)
 
-Figures of the mended RTL (runs/r27) and of the new tops (runs/r28). The slices are release 1.2's, built again in
+Figures of the mended RTL (runs/r27) and of the new tops (runs/r28, and runs/r29 for the reduced top). The slices are release 1.2's, built again in
 this build folder with their released figures. Sign-off figures are from `signoff run`, the others from the flow.
 
 | Target | Specification | Base outline | Reduced outline |
 | --- | --- | --- | --- |
-| Sign-off, top | SIGNOFF PASS | `kernite_pca_mend` SIGNOFF PASS, 30 checks, and with the release bars, 31 checks | not yet: clock tree and global route done (0 overflow); the detailed route had 455 violations after 10 iterations and was stopped (r28) |
+| Sign-off, top | SIGNOFF PASS | `kernite_pca_mend` SIGNOFF PASS, 30 checks, and with the release bars, 31 checks | not yet: on the base's global placement, routed with 0 violations after 7 iterations and through the ECO (setup +9.5 ps, hold +6.9 ps, flow); the closing pass, final stage, GDS and sign-off are open (r29) |
 | Slices | release 1.2 | `pca_slice_spares` SIGNOFF PASS again, 30 checks, setup +11.0 ps, hold +6.4 ps, 39.08 mW, as released | `pca_slice_reduced_spares` SIGNOFF PASS again, 30 checks, +2.6 ps, +7.0 ps, 39.175 mW, as released |
 | New cases | fail on 1.3, pass on 1.4 | `abandon_stall`, `random_stall`, `table_reset` fail on 1.3's RTL on the bench's comparison, every released run passes (`make mend-cases-on-1.3`); all 16 bench items pass on 1.4 | the same RTL |
 | Throughput | 256 cycles a symbol | 256 (`workload`), 256 at N = 2 (`prune_stall`), at sign-off | the same RTL |
 | Function | bench, coverage, mutants | coverage 100% of lines and branches; mutants 30 of 30, 18 of 20 in control logic; 32 hand mutants of the new logic, each caught or argued (r27); gate-level 24 of 24 | the same RTL |
 | Top size | about 20,450 cells | 20,005 synthesised (19,949 in 1.3), 5,202 flops; 28,212 placed and routed | - |
-| Spares | every register within 30 um | 53 clusters, 742 cells; every register within 28.92 um of a spare of each kind on the final database | - |
+| Spares | every register within 30 um | 53 clusters, 742 cells; every register within 28.92 um of a spare of each kind on the final database | every register within 28.92 um of a spare of each kind on the placed database (r29) |
 | Core clock, SS | 943 ps | +30.0 ps (sign-off), after 94 threshold swaps on the ECO's extracted wires, which read -36.6 ps before them | - |
 | Hold, FF | 8 ps uncertainty | +1.4 ps (sign-off), +1.1 ps in flat timing, both at the `scan_in[2]` port path | - |
 | Clock slew, port skew, IR | 60 ps, 47.15 ps, 1.8% | 52.0 ps; 31.8 ps clk_core, 12.3 ps clk_bus; IR 0.98% | - |
 | Power, TT | - | 183.44 mW | - |
 | Frozen | pins, pin order, outline against release 1.0 | 0 changes | - |
 | Scan, SLVT, channels, flat timing | the project's checks | 105 chains shift, longest 266; SLVT 0.42%; channels 8.016 um; flat timing passes in both modes at SS and FF | - |
-| Routing, DRC | 0 overflow, 0 violations | 0 overflow at global route (12.0% of tracks); 0 router violations; DRC 0 in 234 sampled windows | - |
+| Routing, DRC | 0 overflow, 0 violations | 0 overflow at global route (12.0% of tracks); 0 router violations; DRC 0 in 234 sampled windows | 0 overflow at global route (12.06% of tracks); 0 router violations after the route and after the ECO (r29) |
 | Die area | at most 115,261 um2 | 115,260 um2 | - |
 
 ### Release 2.0 (work in progress)
@@ -289,9 +289,10 @@ Open:
   `.DELETE_ON_ERROR`); `make metal-stamps` now fails when a released GDS or database is missing, and the rule is
   unchanged (runs/r24).
 - `spares/compare_power.py` has no bound on a change in power (runs/r24).
-- release 1.4 (work in progress, runs/r27, runs/r28): the base top is signed off; the reduced top's detailed route
-  (455 violations after 10 iterations, where the base top had 0 after 7), its ECO, GDS and sign-off, its project
-  checks, spare reach and hand-off views are open. Until then release 1.3, with both faults, is the released block in
+- release 1.4 (work in progress, runs/r27 to runs/r29): the base top is signed off; the reduced top is routed and
+  through its ECO, and its closing pass (which now routes the whole block again along its guides when its
+  incremental route stops on a pin without an access point), final stage, setup swaps, GDS and sign-off, its
+  project checks, spare reach on the final database and hand-off views are open. Until then release 1.3, with both faults, is the released block in
   both outlines. The base top's hold at FF is +1.4 ps at sign-off and +1.1 ps flat, on the `scan_in[2]` input path
   into the receiver's first chain flop. The bench cannot see three mutants of the port hold that only delay
   `s_axis_tready`, since the specification gives no edge at which the port must reopen, and one that slows the symbol
@@ -382,9 +383,11 @@ mend/release_1_4_rtl.patch, mend/release_1_4_bench.patch and mend/release_1_4_fl
 slices in build/spares. The tree's Makefile is the released one with the stages of mend/stages.mk, which place each
 top's spares in the run (l4/spare_cells.tcl), stream the GDS when its inputs change in content (l4/spare_stages.mk)
 and add a setup stage of threshold swaps on the ECO's extracted wires (flow/lib/setup_swap.tcl in the tree, applied
-by the final stage). `make mend` builds release 1.0's floorplan of the base top (the frozen start of its pins and
+by the final stage). The reduced top takes the base's global placement in a third session of its global placement
+stage (flow/lib/base_placement.tcl), and its ECO and closing pass are two stages; the 1.4 closing pass routes the
+whole block again along its guides when its incremental route stops on a pin without an access point. `make mend` builds release 1.0's floorplan of the base top (the frozen start of its pins and
 outline), both 1.2 slices where they are missing, the base top and the reduced top, which takes the base's netlist
-and the pins, macros and chains of the base's placed database (`mend-final-LEVEL`, 12 threads), signs both off with signoff/kernite_pca_mend.toml and signoff/kernite_pca_reduced_mend.toml
+and the pins, macros, chains and global placement of the base's databases (`mend-final-LEVEL`, 12 threads), signs both off with signoff/kernite_pca_mend.toml and signoff/kernite_pca_reduced_mend.toml
 (`mend-signoff-LEVEL`), and runs the project's checks in the tree (`mend-checks`), the spare reach and readiness
 (`mend-spare-reach`) and the hand-off views (`mend-handoff`). `make mend-release` applies the release bars,
 `make mend-cases-on-1.3` runs the 1.4 bench on release 1.3's RTL, where each new case must fail and every released
