@@ -741,10 +741,9 @@ changed by an ECO. The slices, pins, outlines and flow are release 1.0's and 1.2
   and every cell takes the base's location, moved inside the core where the reduced core's lower north edge cuts it
   off. Taps and spares stay where the reduced floorplan and spare stage put them, and legalization and the later
   stages run as for the base;
-* the reduced top's closing pass routes the touched nets incrementally; when that route stops on a pin without an
-  access point (DRT-1231), every signal wire is removed and the block is routed again along the kept guides, as the
-  top's ECO routes, and a second stop fails the stage (``flow/lib/closing.tcl``, from the same patch). The reduced
-  top's ECO and its closing pass are two stages, each with its own stamp (``mend/stages.mk``);
+* the reduced top's closing pass gives the nets that it changes new guides and then removes every signal wire and
+  routes the block again along the guides, as the top's ECO routes (``flow/lib/closing.tcl``, from the same patch).
+  The reduced top's ECO and its closing pass are two stages, each with its own stamp (``mend/stages.mk``);
 * a setup stage between the ECO and the final stage swaps each cell that drives a functional setup path below 10 ps
   on the ECO's extracted wires to its SLVT twin (``flow/lib/setup_swap.tcl``, from the same patch). A twin has the
   same outline and pins, so no cell moves and no wire changes. Registers, clock cells and cells with under 20 ps of

@@ -123,8 +123,13 @@ released pass followed:
   with those removed too, the third route ended with 700 markers that stayed at 700 through its last iterations, and
   the stage failed (``build/kernite_pca_reduced/closing_route_failed_r29.log`` in the tree).
 
-The pass now removes every signal wire after a first stop and routes the block again along the kept guides, as the
-top's ECO routes, and fails on a second stop. In the 1.4 tree the reduced top's ECO and its closing pass became two
+The pass was then changed to remove every signal wire after a first stop and route the block again along the kept
+guides, as the top's ECO routes. Run so, its incremental route stopped at the same D pin, and the route along the
+guides that followed in the same session ended with 349 markers, which stayed at 349 through its last iterations
+(301 metal spacing, 33 shorts, 15 end-of-line keep-out; 259 on M2, 199 of them against VDD or VSS). The ECO's own
+route of this kind, on the same database less the pass's 5 buffers, ended with 0 in 43 minutes, in a session
+without an earlier detailed route. The pass now removes every signal wire and routes the block along the guides at
+once, with no incremental route before it; it has not run in this form yet. In the 1.4 tree the reduced top's ECO and its closing pass became two
 stages, each with its own stamp. The ECO's database of the run above was kept as the first stage's product: the new
 stamp hashes the same files as the old one without the closing pass's, and none of them changed in content since that
 ECO ran.

@@ -99,9 +99,7 @@ makes a hold miss of its own. r20 is the reduced top after the corrected closing
 SIGNOFF PASS. r21 is the reduced outline from r18's empty build folder, which repeats r17 and r20. r22 is release 1.1, an
 ECO on both outlines' tops; its DRC column gives the routing check's violations and the deck's markers, which kept it
 from sign-off. r22b is the same ECO with its mending rounds, at f328b30: both ECO tops say SIGNOFF PASS. r23 is release 1.2, spare cells at all four levels of both outlines:
-every level says SIGNOFF PASS, and again with the release bars; the reduced top's detailed route was stopped. r29 lays the reduced 1.4
-top out again on the base's global placement: it routes to 0 violations after 7 iterations and passes its ECO, and
-its closing route stopped on pins without an access point and was changed. r24 is release 1.3, the configuration-refused flag
+every level says SIGNOFF PASS, and again with the release bars; the reduced top's detailed route was stopped. r24 is release 1.3, the configuration-refused flag
 built in metal on the spares of both tops: both say SIGNOFF PASS with the base layers frozen, and again with the release
 bars. r25 is release 2.0, the derivative at four lanes, to global route; its top rows ran on slice views written from
 the slice's clock tree database and are estimates. r26 is release 2.0's first full pass: the slice signs off, and the

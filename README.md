@@ -290,8 +290,8 @@ Open:
   unchanged (runs/r24).
 - `spares/compare_power.py` has no bound on a change in power (runs/r24).
 - release 1.4 (work in progress, runs/r27 to runs/r29): the base top is signed off; the reduced top is routed and
-  through its ECO, and its closing pass (which now routes the whole block again along its guides when its
-  incremental route stops on a pin without an access point), final stage, setup swaps, GDS and sign-off, its
+  through its ECO, and its closing pass (which now routes the whole block again along its guides; not yet run
+  in that form), final stage, setup swaps, GDS and sign-off, its
   project checks, spare reach on the final database and hand-off views are open. Until then release 1.3, with both faults, is the released block in
   both outlines. The base top's hold at FF is +1.4 ps at sign-off and +1.1 ps flat, on the `scan_in[2]` input path
   into the receiver's first chain flop. The bench cannot see three mutants of the port hold that only delay
@@ -385,7 +385,7 @@ top's spares in the run (l4/spare_cells.tcl), stream the GDS when its inputs cha
 and add a setup stage of threshold swaps on the ECO's extracted wires (flow/lib/setup_swap.tcl in the tree, applied
 by the final stage). The reduced top takes the base's global placement in a third session of its global placement
 stage (flow/lib/base_placement.tcl), and its ECO and closing pass are two stages; the 1.4 closing pass routes the
-whole block again along its guides when its incremental route stops on a pin without an access point. `make mend` builds release 1.0's floorplan of the base top (the frozen start of its pins and
+whole block again along its guides, as the top's ECO does. `make mend` builds release 1.0's floorplan of the base top (the frozen start of its pins and
 outline), both 1.2 slices where they are missing, the base top and the reduced top, which takes the base's netlist
 and the pins, macros, chains and global placement of the base's databases (`mend-final-LEVEL`, 12 threads), signs both off with signoff/kernite_pca_mend.toml and signoff/kernite_pca_reduced_mend.toml
 (`mend-signoff-LEVEL`), and runs the project's checks in the tree (`mend-checks`), the spare reach and readiness
