@@ -129,7 +129,36 @@ guides that followed in the same session ended with 349 markers, which stayed at
 (301 metal spacing, 33 shorts, 15 end-of-line keep-out; 259 on M2, 199 of them against VDD or VSS). The ECO's own
 route of this kind, on the same database less the pass's 5 buffers, ended with 0 in 43 minutes, in a session
 without an earlier detailed route. The pass now removes every signal wire and routes the block along the guides at
-once, with no incremental route before it; it has not run in this form yet. In the 1.4 tree the reduced top's ECO and its closing pass became two
+once, with no incremental route before it. In the 1.4 tree the reduced top's ECO and its closing pass became two
 stages, each with its own stamp. The ECO's database of the run above was kept as the first stage's product: the new
 stamp hashes the same files as the old one without the closing pass's, and none of them changed in content since that
 ECO ran.
+
+In that form the pass ran from the kept ECO database (``build/kernite_pca_reduced/closing.log`` and
+``closing_route.log`` in the tree). It found the same 3 data load pins and wrote the same 3 edits, and its route
+along the guides reached 0 violations after iteration 6, in 49.6 minutes for the stage at 12 threads:
+
+=============== ====== ===== ===== ===== ===== ===== ===== =====
+Iteration       0      1     2     3     4     5     6     7
+=============== ====== ===== ===== ===== ===== ===== ===== =====
+closing (r29)   11,654 2,514 1,874 94    12    12    0
+ECO (r29)       11,804 2,404 1,783 98    7     5     5     0
+=============== ====== ===== ===== ===== ===== ===== ===== =====
+
+After the pass (flow): clk_core setup +18.6 ps, hold +6.9 ps; clk_bus +273.1 / +8.3 ps; utilization 69.9%. Setup
+rose 9.1 ps over the ECO's figure; hold stayed. Whether the 349 markers of the fallback's run came from the failed
+incremental route earlier in that session is still not shown; the form that ran here never routes twice in one
+session.
+
+Final stage and GDS
+-------------------
+
+The setup stage (``flow/lib/setup_swap.tcl``) found 0 functional setup endpoints below 10 ps and wrote 0 swaps. The
+final stage applied 0 swaps and holds 28,087 cells and 7 macros, with the closing pass's figures
+(``build/kernite_pca_reduced/final.log``); the GDS is 111,327,374 bytes (``gds.log``). Spare reach on the final
+database: 0 registers beyond 30.0 um of a spare of some kind, the largest distance 28.92 um (aoi, oai, xor, gate),
+the same as on the placed database. The LEF and the slow, fast and typical Liberty views were written in one session
+each (``flow/lib/views.tcl``, ``build/kernite_pca_reduced/views`` in the tree).
+
+.. image:: kernite_pca_reduced_mend.png
+   :alt: release 1.4 reduced top, final database of r29

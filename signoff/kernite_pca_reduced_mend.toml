@@ -4,7 +4,7 @@ design = "mend/design.json"
 # RELEASE 1.4, REDUCED OUTLINE
 # The release 1.4 top laid out again in the reduced outline from the base's netlist, pins and scan chains in
 # build/mend, on the reduced 1.2 slice. Its pins stay where the base has them, and its logic may differ only by
-# the flow's buffers and sizes and by its own spares.
+# the flow's buffers and sizes; its spares are the base's clusters, on the base's global placement.
 [files]
 synth = "build/mend/build/kernite_pca/synth.v"
 odb = "build/mend/build/kernite_pca_reduced/final.odb"
@@ -13,8 +13,6 @@ gds = "build/mend/build/kernite_pca_reduced/final.gds"
 [frozen]
 start = "build/mend/build/kernite_pca/final.odb"
 keep = ["logic", "pins", "pin_order"]
-except = ["spare_*"]
-reason = "each outline places its own spare clusters after stitching, so their number and names follow its rows"
 
 # 526 x 214.743 um, the base outline less the strip, rounded down to the manufacturing grid
 [[goal]]
