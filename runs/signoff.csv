@@ -89,6 +89,21 @@ kernite_pca_reduced_eco,setup_slack_ns,0.013755
 kernite_pca_reduced_eco,synth_cells,19924
 kernite_pca_reduced_eco,timed_endpoints,22425
 kernite_pca_reduced_eco,wire_length_um,447706
+kernite_pca_reduced_mend,bench_prune_stall_symbol_cycles,256
+kernite_pca_reduced_mend,bench_symbol_cycles,256
+kernite_pca_reduced_mend,cell_area_um2,4414.46
+kernite_pca_reduced_mend,core_area_um2,108981
+kernite_pca_reduced_mend,die_area_um2,112955
+kernite_pca_reduced_mend,excepted_endpoints,218
+kernite_pca_reduced_mend,exceptions,14
+kernite_pca_reduced_mend,hold_slack_ns,0.008892
+kernite_pca_reduced_mend,max_delays_ns,1.96025
+kernite_pca_reduced_mend,period_ns,0.943
+kernite_pca_reduced_mend,power_mw,183.874
+kernite_pca_reduced_mend,setup_slack_ns,0.018635
+kernite_pca_reduced_mend,synth_cells,19998
+kernite_pca_reduced_mend,timed_endpoints,22441
+kernite_pca_reduced_mend,wire_length_um,445208
 kernite_pca_reduced_metal,bench_prune_stall_symbol_cycles,256
 kernite_pca_reduced_metal,bench_symbol_cycles,256
 kernite_pca_reduced_metal,cell_area_um2,4243.25
