@@ -753,7 +753,8 @@ changed by an ECO. The slices, pins, outlines and flow are release 1.0's and 1.2
 * each outline has its own sign-off configuration (``signoff/kernite_pca_mend.toml`` and
   ``signoff/kernite_pca_reduced_mend.toml``) with the same limits. The base's ``[frozen]`` table keeps pins, pin order
   and outline against release 1.0's floorplan, and the reduced top's keeps logic, pins and pin order against the 1.4
-  base, with the spares as the only exception. Both have the die area and 256 cycles a symbol as goals.
+  base with no exception: on the base's global placement its spare clusters are the base's, under the same names.
+  Both have the die area and 256 cycles a symbol as goals.
 
 The bench takes a list of cases in one run, each started from its own core reset, so the three new cases share runs
 with released ones:

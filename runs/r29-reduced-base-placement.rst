@@ -162,3 +162,38 @@ each (``flow/lib/views.tcl``, ``build/kernite_pca_reduced/views`` in the tree).
 
 .. image:: kernite_pca_reduced_mend.png
    :alt: release 1.4 reduced top, final database of r29
+
+Sign-off
+--------
+
+``signoff run signoff/kernite_pca_reduced_mend.toml -j 8 --record`` on the final database and GDS (commit 1b0316c's
+configuration, figures in ``runs/signoff.csv`` at da5a495). A first run on the configuration before it failed
+``frozen`` ("frozen.except names that match no change: spare_*"): on the base's global placement the reduced top's
+spare clusters are the base's under the same names, so the exception was removed, and ``--only frozen`` then passed 3
+of 3 items. Excerpt of the recorded run (``build/signoff/kernite_pca_reduced_mend/report.json``)::
+
+    PASS  frozen       3 of 3 items passed         logic, pins, pin_order: 0 changes against the base's final.odb
+    PASS  slack        36 of 36 items passed       setup/func/SS 0.018635 ns, core_reset_p1_reg/QN to
+                                                   u_spine_stage_3/u_peak_gate.u_icg/ENA
+                                                   hold/func/FF 0.008892 ns, u_pruning_unit.u_peak_ranker.slot_rank[41]_reg/QN
+                                                   to u_pruning_unit.u_peak_ranker.gen_store[2].list[41]_reg/D
+    PASS  clocks       16 of 16 items passed       slew/func/TT 53.218 ps (at most 60); port_skew/func/SS clk_core
+                                                   0.019749 ns (at most 0.04715), clk_bus 0.014767 ns (at most 0.050863)
+    PASS  ir           2 of 2 items passed         drop/VDD 0.96243 %, drop/VSS 0.98886 % (at most 1.8)
+    PASS  routing      6 of 6 items passed         0 of 28240 signal nets open, 0 violations, 0 shorts
+    PASS  drc          3 of 3 items passed         the deck on 234 of the die's 1166 windows
+    PASS  goals        4 of 4 items passed         die_area_um2 1.1295e+05, bench_symbol_cycles 256
+    figures: power_mw=183.87 setup_slack_ns=0.018635 hold_slack_ns=0.008892 synth_cells=19998
+    SIGNOFF PASS kernite_pca_reduced_mend: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+``signoff run signoff/kernite_pca_reduced_mend.toml -j 8 --release --out build/signoff/kernite_pca_reduced_mend_release``,
+after the recorded run, on the same files::
+
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS kernite_pca_reduced_mend: 31 passed; not applicable: antenna, rebuilt, faults
+
+The project's checks (``make -C build/mend checks OUTLINE=reduced``, after the recorded run) pass on the reduced
+slice and top: 21 and 105 chains shift (longest 266), the reset check, SLVT 0.31% (slice) and 0.09% (top), the
+slice's utilization 53.02% against 56%, channels of 8.016 um between the slices, and flat timing in both modes at
+the slow corner (setup +2.6 ps, in the reduced slice's phase generator; hold +21.5 ps) and the fast corner (setup
++243.6 ps; hold +6.7 ps, inside slice 2).

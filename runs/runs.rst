@@ -85,6 +85,8 @@ r29   kernite_pca    placement    +81.8 ps         0              -        -    
 r29   kernite_pca    global route +16.2 ps         0              -15.0 ps 0       -          69.7% 27,056, 112,955 um2 (1.4, reduced, base's placement)
 r29   kernite_pca    routing      -                -              -        -       0 (router) 69.7% 27,056, 112,955 um2 (1.4, reduced, after 7 iterations)
 r29   kernite_pca    routed       +9.5 ps          0              +6.9 ps  0       0 (router) 69.9% 28,082, 112,955 um2 (1.4, reduced, after ECO, before closing, flow)
+r29   kernite_pca    final        +18.6 ps         0              +6.9 ps  0       0 (router) 69.9% 28,087, 112,955 um2 (1.4, reduced, after closing, 0 setup swaps, flow)
+r29   kernite_pca    sign-off     +18.6 ps         0              +8.9 ps  0       0          69.9% 28,087, 112,955 um2 (sign-off, 1.4, reduced)
 ===== ============== ============ ================ ============== ======== ======= ========== ===== ===================================
 
 r04's top also misses ``clk_bus`` by 47.8 ps on one endpoint, and r06's by 116.7 ps on 270 (stage-2 registers out of
@@ -107,5 +109,6 @@ top's detailed route had not finished when the run stopped. r27 is release 1.4, 
 mended RTL with its spares placed in the run; it misses setup in the set selector after its ECO. r28 is release 1.4's
 setup stage of threshold swaps on the ECO's extracted wires and the sign-off of the new tops; the base top says
 SIGNOFF PASS, and again with the release bars; the reduced top's detailed route was stopped. r29 lays the reduced 1.4
-top out again on the base's global placement: it routes to 0 violations after 7 iterations and passes its ECO, and
-its closing route stopped on pins without an access point and was changed.
+top out again on the base's global placement: it routes to 0 violations after 7 iterations and passes its ECO; its
+closing route stopped on pins without an access point and was changed, and in its new form it routes to 0. The
+reduced 1.4 top then says SIGNOFF PASS, and again with the release bars.

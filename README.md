@@ -78,7 +78,7 @@ e68a690 to cf91675). `make metal` ran as one call at cf91675 and passed.
 
 ![release 1.3 base top: used spares red, wires routed again blue, banks orange, run r24](runs/kernite_pca_metal.png)
 
-**Release 1.4** (work in progress) mends two faults of the top (mend/, runs/r27). The stream could start window
+**Release 1.4** mends two faults of the top (mend/, runs/r27). The stream could start window
 w+3 while window w's results were still being sent, when cells ran initial or copied sets, and three stores kept
 modulo a few windows then aliased; a window's start now also waits until every result of window w-3 has been sent
 into the output stage. A table write that waited behind a set load let later beats in, and a core reset lost them
@@ -86,12 +86,16 @@ all; the receiver now takes no beat behind a table write until it is in the tabl
 slices are not involved. The new cases `abandon_stall`, `random_stall` and `table_reset` fail on release 1.3's RTL and
 pass on 1.4's at 12 and 16 slots, the bench keeps 256 cycles a symbol, and coverage stays at 100%. Both tops are laid
 out again from RTL in build/mend on the 1.2 slices, with their spares placed in the run and a setup stage of
-threshold swaps on the ECO's extracted wires. The base top says SIGNOFF PASS, also with the release bars (runs/r28).
-The reduced top takes the base's netlist, pins and chains and its global placement (runs/r29); it is routed with 0
-violations and through its ECO, and its closing pass, final stage and sign-off are still to run. Release 1.3, with
-both faults, stays the released block in both outlines until the reduced 1.4 top signs off too.
+threshold swaps on the ECO's extracted wires. The reduced top takes the base's netlist, pins and chains and its
+global placement (runs/r29). **Release 1.4 signs off at both tops**: the base top says SIGNOFF PASS with setup
++30.0 ps and hold +1.4 ps (runs/r28, commit 39cba2c), the reduced top with setup +18.6 ps and hold +8.9 ps (runs/r29,
+commit da5a495), each also with the release bars; the project's checks and spare reach pass on both, and both
+tops' hand-off views are written. Release 1.4 is the released block in both outlines; it was built and signed off at commits 5e91773 to
+da5a495 (runs/r27 to runs/r29).
 
 ![release 1.4 base top, signed off, run r28](runs/kernite_pca_mend.png)
+
+![release 1.4 reduced top, signed off, run r29](runs/kernite_pca_reduced_mend.png)
 
 **Release 2.0** (work in progress) is the sixteen-hypothesis derivative: `LANES` = 4, eight banks a slice, 35
 macros, four updates a cycle per slice and still 256 cycles a symbol, with release 1.1's K rule and release 1.3's
@@ -213,28 +217,28 @@ runs from one `make metal` call started at e68a690). Each top is judged against 
 | Hand-off views | against 1.2 | LEF identical; Liberty within 12.3 ps | LEF identical; Liberty within 5.5 ps outside scan, 29.7 ps on `scan_en` |
 | Releases 1.0 to 1.2 | stamps unchanged | 47 stamps (40, 3, 4), the 8 start copies and the 20 released GDS and databases: none changed or missing | |
 
-### Release 1.4 (work in progress)
+### Release 1.4
 
-Figures of the mended RTL (runs/r27) and of the new tops (runs/r28, and runs/r29 for the reduced top). The slices are release 1.2's, built again in
+Figures of the mended RTL (runs/r27) and of the new tops (runs/r28 for the base top, runs/r29 for the reduced top). The slices are release 1.2's, built again in
 this build folder with their released figures. Sign-off figures are from `signoff run`, the others from the flow.
 
 | Target | Specification | Base outline | Reduced outline |
 | --- | --- | --- | --- |
-| Sign-off, top | SIGNOFF PASS | `kernite_pca_mend` SIGNOFF PASS, 30 checks, and with the release bars, 31 checks | not yet: on the base's global placement, routed with 0 violations after 7 iterations and through the ECO (setup +9.5 ps, hold +6.9 ps, flow); the closing pass, final stage, GDS and sign-off are open (r29) |
+| Sign-off, top | SIGNOFF PASS | `kernite_pca_mend` SIGNOFF PASS, 30 checks, and with the release bars, 31 checks | `kernite_pca_reduced_mend` SIGNOFF PASS, 30 checks, and with the release bars, 31 checks (r29) |
 | Slices | release 1.2 | `pca_slice_spares` SIGNOFF PASS again, 30 checks, setup +11.0 ps, hold +6.4 ps, 39.08 mW, as released | `pca_slice_reduced_spares` SIGNOFF PASS again, 30 checks, +2.6 ps, +7.0 ps, 39.175 mW, as released |
 | New cases | fail on 1.3, pass on 1.4 | `abandon_stall`, `random_stall`, `table_reset` fail on 1.3's RTL on the bench's comparison, every released run passes (`make mend-cases-on-1.3`); all 16 bench items pass on 1.4 | the same RTL |
 | Throughput | 256 cycles a symbol | 256 (`workload`), 256 at N = 2 (`prune_stall`), at sign-off | the same RTL |
 | Function | bench, coverage, mutants | coverage 100% of lines and branches; mutants 30 of 30, 18 of 20 in control logic; 32 hand mutants of the new logic, each caught or argued (r27); gate-level 24 of 24 | the same RTL |
-| Top size | about 20,450 cells | 20,005 synthesised (19,949 in 1.3), 5,202 flops; 28,212 placed and routed | - |
-| Spares | every register within 30 um | 53 clusters, 742 cells; every register within 28.92 um of a spare of each kind on the final database | every register within 28.92 um of a spare of each kind on the placed database (r29) |
-| Core clock, SS | 943 ps | +30.0 ps (sign-off), after 94 threshold swaps on the ECO's extracted wires, which read -36.6 ps before them | - |
-| Hold, FF | 8 ps uncertainty | +1.4 ps (sign-off), +1.1 ps in flat timing, both at the `scan_in[2]` port path | - |
-| Clock slew, port skew, IR | 60 ps, 47.15 ps, 1.8% | 52.0 ps; 31.8 ps clk_core, 12.3 ps clk_bus; IR 0.98% | - |
-| Power, TT | - | 183.44 mW | - |
-| Frozen | pins, pin order, outline against release 1.0 | 0 changes | - |
-| Scan, SLVT, channels, flat timing | the project's checks | 105 chains shift, longest 266; SLVT 0.42%; channels 8.016 um; flat timing passes in both modes at SS and FF | - |
-| Routing, DRC | 0 overflow, 0 violations | 0 overflow at global route (12.0% of tracks); 0 router violations; DRC 0 in 234 sampled windows | 0 overflow at global route (12.06% of tracks); 0 router violations after the route and after the ECO (r29) |
-| Die area | at most 115,261 um2 | 115,260 um2 | - |
+| Top size | about 20,450 cells | 20,005 synthesised (19,949 in 1.3), 5,202 flops; 28,212 placed and routed | the base's netlist; 28,087 placed and routed (r29) |
+| Spares | every register within 30 um | 53 clusters, 742 cells; every register within 28.92 um of a spare of each kind on the final database | 53 clusters, 742 cells; every register within 28.92 um of a spare of each kind on the placed and the final database (r29) |
+| Core clock, SS | 943 ps | +30.0 ps (sign-off), after 94 threshold swaps on the ECO's extracted wires, which read -36.6 ps before them | +18.6 ps (sign-off) after the closing pass; the setup stage found no endpoint below 10 ps and swapped none (r29) |
+| Hold, FF | 8 ps uncertainty | +1.4 ps (sign-off), +1.1 ps in flat timing, both at the `scan_in[2]` port path | +8.9 ps (sign-off) in the peak ranker's rank store; +6.7 ps in flat timing, inside slice 2 (r29) |
+| Clock slew, port skew, IR | 60 ps, 47.15 ps, 1.8% | 52.0 ps; 31.8 ps clk_core, 12.3 ps clk_bus; IR 0.98% | 53.2 ps; 19.7 ps clk_core, 14.8 ps clk_bus; IR 0.99% (r29) |
+| Power, TT | - | 183.44 mW | 183.87 mW (r29) |
+| Frozen | pins, pin order, outline against release 1.0; logic, pins, pin order of the reduced top against the 1.4 base | 0 changes | 0 changes against the base's final database, with no exception (r29) |
+| Scan, SLVT, channels, flat timing | the project's checks | 105 chains shift, longest 266; SLVT 0.42%; channels 8.016 um; flat timing passes in both modes at SS and FF | 105 chains shift, longest 266; SLVT 0.09%; channels 8.016 um; flat timing passes in both modes at SS (+2.6 ps, in the reduced slice) and FF (r29) |
+| Routing, DRC | 0 overflow, 0 violations | 0 overflow at global route (12.0% of tracks); 0 router violations; DRC 0 in 234 sampled windows | 0 overflow at global route (12.06% of tracks); 0 router violations after the route, the ECO and the closing pass; DRC 0 in 234 sampled windows (r29) |
+| Die area | at most 115,261 um2; reduced at most 112,955 um2 | 115,260 um2 | 112,955 um2 (r29) |
 
 ### Release 2.0 (work in progress)
 
@@ -272,8 +276,9 @@ comparisons, the hand-off views and the metal-only rehearsal (runs/r23). For rel
 the new cases and their failure on release 1.2, the metal-only change on both tops with its plan, sign-off of both
 with the base layers frozen and the release bars, the project's checks, the endpoint, clock-net and port-path
 reports, the spares left, the hand-off views and the stamp check of releases 1.0 to 1.2 (runs/r24). For release
-1.4: the RTL and bench patches, the new cases and their failure on release 1.3's RTL, and the hand mutants of the new
-logic (runs/r27).
+1.4: the RTL and bench patches, the new cases and their failure on release 1.3's RTL, the hand mutants of the new
+logic (runs/r27), both tops laid out again from RTL, signed off with the release bars, with the project's checks,
+spare reach and hand-off views (runs/r28, runs/r29).
 
 Open:
 - at LANES = 5 the top exceeds its planned size and the slice's chains their length (runs/r13).
@@ -289,16 +294,18 @@ Open:
   `.DELETE_ON_ERROR`); `make metal-stamps` now fails when a released GDS or database is missing, and the rule is
   unchanged (runs/r24).
 - `spares/compare_power.py` has no bound on a change in power (runs/r24).
-- release 1.4 (work in progress, runs/r27 to runs/r29): the base top is signed off; the reduced top is routed and
-  through its ECO, and its closing pass (which now routes the whole block again along its guides; not yet run
-  in that form), final stage, setup swaps, GDS and sign-off, its
-  project checks, spare reach on the final database and hand-off views are open. Until then release 1.3, with both faults, is the released block in
-  both outlines. The base top's hold at FF is +1.4 ps at sign-off and +1.1 ps flat, on the `scan_in[2]` input path
+- release 1.4 (runs/r27 to runs/r29): the base top's hold at FF is +1.4 ps at sign-off and +1.1 ps flat, on the `scan_in[2]` input path
   into the receiver's first chain flop. The bench cannot see three mutants of the port hold that only delay
   `s_axis_tready`, since the specification gives no edge at which the port must reopen, and one that slows the symbol
   rate is caught only by the goals check, which CI does not run. This build folder began empty and holds the 1.0 and
   1.2 slices and release 1.0's base floorplan again, not the 1.0 to 1.3 tops, so `make l4-stamps` and `make
-  metal-stamps` fail here on the missing released top databases.
+  metal-stamps` fail here on the missing released top databases. `make mend` has not run as one call: the tops were
+  built stage by stage in that folder across the commits of runs/r27 to runs/r29, each stage again when its inputs
+  changed in content. The closing pass of releases 1.0 to 1.3 (flow/lib/closing.tcl) strips the backslashes from a
+  pin name that the router reports before looking it up, so after a DRT-1231 stop it fails with "no instance for"
+  that pin; no released reduced top met such a stop, and the released flow is unchanged. The 349 markers of the 1.4
+  pass's earlier fallback, a route along the guides after a stopped incremental route in the same session, are not
+  explained (runs/r29).
 - release 2.0 (work in progress, runs/r25, runs/r26): the top again from its floorplan with the corrected scan port
   constraints, its detailed route, ECO, GDS and sign-off in both modes,
   flat timing across the hierarchy, the top's IR drop, clock and port figures, and spare reach on the final top;
