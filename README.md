@@ -297,7 +297,9 @@ Open:
 - release 1.4 (runs/r27 to runs/r29): the base top's hold at FF is +1.4 ps at sign-off and +1.1 ps flat, on the `scan_in[2]` input path
   into the receiver's first chain flop. The bench cannot see three mutants of the port hold that only delay
   `s_axis_tready`, since the specification gives no edge at which the port must reopen, and one that slows the symbol
-  rate is caught only by the goals check, which CI does not run. This build folder began empty and holds the 1.0 and
+  rate is caught only by the goals check, which CI does not run. The sign-off mutant sample of both 1.4 tops leaves
+  mutants 99 (a spine stage's reset of `top_peak_valid`) and 103 (a clock gate's reset term) alive, both in control
+  logic that 1.4 did not change and both met in earlier releases (runs/r27, runs/r28). This build folder began empty and holds the 1.0 and
   1.2 slices and release 1.0's base floorplan again, not the 1.0 to 1.3 tops, so `make l4-stamps` and `make
   metal-stamps` fail here on the missing released top databases. `make mend` has not run as one call: the tops were
   built stage by stage in that folder across the commits of runs/r27 to runs/r29, each stage again when its inputs
